@@ -25,7 +25,7 @@ CLUSTER_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    CLUSTER_SCAN_FREE=1 $(CLUSTER_FLOW_ARGS)
 
 .PHONY: cluster-synth cluster-plan cluster-floorplan cluster-place cluster-check-place
-.PHONY: cluster-cts cluster-route cluster-final cluster-gds cluster-abstract cluster-image
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-gds cluster-abstract cluster-image
 
 cluster-synth:
 	$(CLUSTER_FLOW) synth
@@ -55,7 +55,11 @@ cluster-check-place:
 cluster-cts: cluster-place
 	$(CLUSTER_FLOW) cts
 
-cluster-route: cluster-cts
+# Global route alone, to judge congestion before detailed routing
+cluster-grt: cluster-cts
+	$(CLUSTER_FLOW) grt
+
+cluster-route: cluster-grt
 	$(CLUSTER_FLOW) route
 
 cluster-final: cluster-route
@@ -63,10 +67,9 @@ cluster-final: cluster-route
 
 cluster-gds: cluster-final
 
-# Views for the top level, one corner a session
+# Views for the top level, one corner a session, from the routed partition
 cluster-abstract: cluster-final
-	$(CLUSTER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rem_cluster/abstract.tcl CORNERS=slow CLUSTER_ABSTRACT=1
-	$(CLUSTER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rem_cluster/abstract.tcl CORNERS=fast CLUSTER_ABSTRACT=1
+	$(MAKE) --no-print-directory slice-cluster-views
 
 cluster-image:
 	$(OPENROAD) -python -exit flow/rem_cluster/placement_picture.py \
@@ -74,6 +77,14 @@ cluster-image:
 
 # rem_slice top level
 -include flow/rem_slice/rem_slice.mk
+
+# Both levels from a clean checkout to GDS, then the sign-off command and the
+# project's own checks on them. It takes several hours and is not part of CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory cluster-abstract
+	$(MAKE) --no-print-directory slice-final
+	bash scripts/signoff_all.sh
 
 # Checks run on every landing: bench and mutants at both levels, the
 # partition through global placement, early sign-off and the floorplan check

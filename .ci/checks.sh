@@ -35,13 +35,13 @@ layout_lane() {
   step layout slice-early signoff run -j 4 signoff/rem_slice.toml --early build/rem_slice/results/asap7/rem_slice/base/1_2_yosys.v --out build/ci/slice-early
 }
 
-# Bench and mutants at each level
+# Bench, coverage and mutants at each level
 slice_function_lane() {
-  step slice-function slice-function signoff run -j 4 signoff/rem_slice.toml --only lock,design,bench,mutants --out build/ci/slice-function
+  step slice-function slice-function signoff run -j 4 signoff/rem_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/slice-function
 }
 
 cluster_function_lane() {
-  step cluster-function cluster-function signoff run -j 4 signoff/rem_cluster.toml --only lock,design,bench,mutants --out build/ci/cluster-function
+  step cluster-function cluster-function signoff run -j 4 signoff/rem_cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/cluster-function
 }
 
 # Start the long lanes

@@ -59,14 +59,23 @@ export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 # Routability-driven placement left the estimated congestion unchanged (1.04 to 1.05 in the
 # top 0.5% of tiles), and a global route of the placed partition has no overflow, so it is
 # off. The placement checks print the timing figures, so the flow's metric reports are skipped.
-export PLACE_DENSITY      = 0.62
+export PLACE_DENSITY      = 0.70
 export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(CLUSTER_DIR)/connect_supplies.tcl
 export TNS_END_PERCENT    = 100
+
+# One site of padding on each side of every cell keeps neighbouring M1 pins apart,
+# because the first detailed route at zero padding ended with 15,999 violations,
+# most of them end-of-line keep-outs on M2 between adjacent cells' pins.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(CLUSTER_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/pre_global_route.tcl

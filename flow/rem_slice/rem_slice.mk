@@ -5,14 +5,15 @@ SLICE_CONFIG   ?= flow/rem_slice/config.mk
 SLICE_RESULTS   = $(SLICE_WORK)/results/asap7/rem_slice/base
 SLICE_LOGS      = $(SLICE_WORK)/logs/asap7/rem_slice/base
 SLICE_REPORTS   = $(SLICE_WORK)/reports/asap7/rem_slice/base
+SLICE_CORES    ?= 4
 SLICE_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SLICE_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
-                  NUM_CORES=4 DONT_USE_CELLS="$(SLICE_DONT_USE)" \
+                  NUM_CORES=$(SLICE_CORES) DONT_USE_CELLS="$(SLICE_DONT_USE)" \
                   SLICE_SCAN_FREE=1
 
 .PHONY: slice-liberty slice-synth slice-plan slice-floorplan slice-place slice-check-place
-.PHONY: slice-cts slice-route slice-final slice-image slice-early slice-cluster-views
+.PHONY: slice-cts slice-grt slice-route slice-final slice-image slice-early slice-cluster-views
 
 # Position store view
 slice-liberty:
@@ -41,7 +42,10 @@ slice-check-place:
 slice-cts: slice-place
 	$(SLICE_FLOW) cts
 
-slice-route: slice-cts
+slice-grt: slice-cts
+	$(SLICE_FLOW) grt
+
+slice-route: slice-grt
 	$(SLICE_FLOW) route
 
 slice-final: slice-route

@@ -395,9 +395,17 @@ module rem_counter_bank #(
   assign result_data = queue_empty ? r3_data : queue_head;
   assign idle = !r0_valid && !s1_prefix && !s1_scrub && !w_valid;
 
+  // Start checking once a reset has acted, since a random start may hold any state before it
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Never push into a full result queue
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(queue_push && queue_full && !queue_pop));
     end
   end

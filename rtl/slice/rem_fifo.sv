@@ -86,9 +86,17 @@ module rem_fifo #(
   assign full = entry_full;
   assign count = entry_count;
 
+  // Start checking once a reset has acted, since a random start may hold any state before it
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Push only a written word, and never into a full queue
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && (!write || entry_full)));
     end
   end

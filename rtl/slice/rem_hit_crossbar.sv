@@ -161,9 +161,17 @@ module rem_hit_crossbar #(
       end
     end
 
+    // Start checking once a reset has acted, since a random start may hold any state before it
+    logic reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     // Never push into a full queue
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(queue_push[cluster] && queue_full[cluster]));
         assert (!(report_push[cluster] && report_full[cluster]));
       end
