@@ -18,3 +18,9 @@ slice-08,rem_slice,192,hierarchical,placement,,,,,,,,,,,grid estimate under a 40
 slice-09,rem_slice,192,hierarchical,global route,,,,,,1.7,0.0,15.0,0,,after repair; -25.4 ps setup and -4.4 ps hold before it
 cluster-09,rem_cluster,192,flat,detailed route (stopped),40570,5632.2,54.25,,,6.9,0.0,,0,15999,global route 27.6% usage; detailed route stopped in pass 2 about 2 h 20 min after the route step started
 slice-10,rem_slice,192,hierarchical,detailed route,,,,,,,,,,,first pass at 90% with 9900 violations after 46 minutes on 8 threads; not finished
+cluster-10,rem_cluster,192,flat,placement,40570,5632.2,54.25,6880,59,156.3,0.0,-15.3,,,one site of cell padding in global and detailed placement at density 0.70; logic and layout checks pass on the placed database
+cluster-11,rem_cluster,192,flat,clock tree,40570,5632.2,54.25,,,0.3,0.0,8.1,,,3634 hold buffers; hold repair stopped short of its 15 ps margin (RSZ-0064)
+cluster-12,rem_cluster,192,flat,global route,40570,5632.2,54.25,,,3.0,0.0,15.0,0,,M2 and M3 adjusted by 0.45 and 0.35 and M4 to M6 by 0.15; 223 hold buffers; M2 demand down 15% from cluster-09
+slice-11,rem_slice,192,hierarchical,clock tree,26521,,79.2,,,9.3,0.0,15.0,,,resynthesized after the crossbar change; partition views from the partition's clock tree database (cluster-11); ten trunk delay stages; 5211 hold buffers
+slice-12,rem_slice,192,hierarchical,global route,26521,,79.2,,,5.5,0.0,15.0,0,,828 hold buffers; no overflow; M3 at 27% of its tracks
+slice-13,rem_slice,192,hierarchical,detailed route (stopped),26521,,79.2,,,,,,0,15327,first pass took 67 min on 6 threads; stopped in the second pass; bank logic columns at 85 to 99% cell area

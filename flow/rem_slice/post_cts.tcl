@@ -45,7 +45,8 @@ proc slice_buffer_loads {loads name x y} {
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # The net takes a suffix, since a netlist can't give a wire and a cell one name
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach load $loads {
     $load disconnect
