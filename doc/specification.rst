@@ -627,7 +627,7 @@ and the bounds table is unrotated on the east.
      - 322
 
 With the partition as built, the floorplan script gives a die of
-203.63 um x 370.71 um (run slice-06): two 69.98 um partition columns, a
+203.63 um x 370.71 um (runs slice-06 and slice-11): two 69.98 um partition columns, a
 55.03 um spine and a 4.32 um margin on each side, and two 174.96 um
 partitions with a 12.0 um channel between them, plus the same margins. The
 table above is the plan's estimate from the 60 um x 150 um partition.
@@ -640,6 +640,13 @@ The APB slave and the configuration engine fill the north end of the spine.
 The top's own 15,000 cells need about 2,100 um² at the same average cell areas
 as the partitions, which is about a fifth of the spine outside the banks, so
 the spine width is set by the banks and not by the logic.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``08d005c``. The outlines at the freeze are the
+partition's 69.984 um x 174.960 um (12,244.4 um²) and the die's 203.634 um x
+370.710 um (75,489.2 um²).
 
 Pins, layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -24,3 +24,4 @@ cluster-12,rem_cluster,192,flat,global route,40570,5632.2,54.25,,,3.0,0.0,15.0,0
 slice-11,rem_slice,192,hierarchical,clock tree,26521,,79.2,,,9.3,0.0,15.0,,,resynthesized after the crossbar change; partition views from the partition's clock tree database (cluster-11); ten trunk delay stages; 5211 hold buffers
 slice-12,rem_slice,192,hierarchical,global route,26521,,79.2,,,5.5,0.0,15.0,0,,828 hold buffers; no overflow; M3 at 27% of its tracks
 slice-13,rem_slice,192,hierarchical,detailed route (stopped),26521,,79.2,,,,,,0,15327,first pass took 67 min on 6 threads; stopped in the second pass; bank logic columns at 85 to 99% cell area
+cluster-13,rem_cluster,192,flat,sign-off,40570,5632.2,54.25,7077.8,67.1,12.3,0.0,1.6,0,0,detailed route 3 h 15 min on 8 threads; SIGNOFF PASS
