@@ -59,11 +59,55 @@ banks. The logic column between each bank's two SRAMs, 10 um wide, holds
 cells over 81 to 99% of its area in its middle bins, next to the SRAMs' M4
 pins, while the spine centre is at 45 to 75% and most of the channels are
 nearly empty. Counted over the whole column (10 um by 33.6 um, halos
-included), each bank has 1,480 to 1,860 cells in it, 59 to 63% of the area,
-of which only 50 to 140 are hold buffers. The placer pulls the bank's own
-logic to the SRAM pins, and the rows left between the halos fill up. The next
-floorplan should give the column room (a wider column, within the check's
-12 um, or a partial placement blockage that caps its density) and be
-judged at global route and in the first detailed pass.
+included), the four columns hold 40 to 44% cell area after placement and 59
+to 63% at global route. Of the 6,650 cells in them at global route, 2,703
+are hold buffers, nearly all on the SRAMs' inputs: each bank's two SRAMs
+have about 150 inputs facing the column, and the kit's SRAM views ask for
+about 50 ps of hold on each, which takes four or five buffers an input when
+the SRAM is clocked from the same leaf as the registers that feed it.
+
+The next run should clock each bank's SRAMs earlier than their input
+registers, from a net above the register leaf, so that the input hold is
+met with few buffers. That moves the same margin from the SRAM input paths
+to the read paths, whose data arrive after the SRAM's long clock-to-output,
+and so it must be judged at the clock tree step by the hold buffer count and
+the setup slack of the SRAM input paths. Trial with a wider column and padded cells
+------------------------------------------
+
+A wider column (11.88 um, within the floorplan check's 12 um) and one site
+of cell padding in global and detailed placement were tried as slice-14, on
+eight threads, with the partition's views now written from its routed
+database. It was judged at global route against slice-12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - slice-12
+     - slice-14
+   * - 5 um bins over 80% / over 90% cell area
+     - 23 / 5
+     - 0 / 0
+   * - Fullest five bins (%)
+     - 100, 98, 97, 96, 91
+     - 79, 77, 76, 76, 74
+   * - Bank columns, cell area over the whole column
+     - 59 to 63%
+     - 55 to 57%
+   * - Hold buffers, clock tree step and global route
+     - 5,211 and 828
+     - 5,776 and 810
+   * - Setup and hold after repair (ps)
+     - +5.5, +15.0
+     - +5.6, +15.0
+   * - Overflow
+     - 0
+     - 0
+
+The partition insertion in the routed slow view is 323 to 429 ps, balanced
+to 376 ps, and the tree needed eight trunk delay stages instead of ten. The
+floorplan check passes with the 11.89 um column. Both changes are kept. The
+trial was not taken to detailed routing in this session, and the SRAM clock
+change above was not tried.
 
 No routed figure of the top exists from this run.

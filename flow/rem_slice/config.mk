@@ -69,6 +69,12 @@ export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 
 # Placement
 export PLACE_DENSITY      = 0.55
+
+# One site of padding on each side of every cell spreads the bank logic, which
+# otherwise packs the logic column between a bank's SRAMs to over 90% and slows
+# detailed routing there.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export TNS_END_PERCENT    = 100
 export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/post_detail_place.tcl
 

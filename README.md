@@ -32,7 +32,7 @@ table below says what has been measured and what has not.
 | Placed setup WNS, partition (slow, scan, OCV) | no worse than -50 ps | +156.3 ps | cluster-10 |
 | Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps | slice-06 |
 | Setup and hold, partition, extracted (every mode and corner) | not negative | +12.3 ps setup (func, slow), +1.6 ps hold (func, fast) | cluster-13 |
-| Setup and hold at global route, top | not negative | +5.5 ps, +15.0 ps | slice-12 |
+| Setup and hold at global route, top | not negative | +5.6 ps, +15.0 ps | slice-14 |
 | Detailed route | no violation | partition 0 (3 h 15 min on 8 threads); top stopped after its first pass at 15,327 | cluster-13, slice-13 |
 | Die | from the plan | 203.63 x 370.71 um | slice-11 |
 | SLVT share | at most 35% | 10.31% (partition, final netlist), 28.7% (top, after synthesis) | cluster-13, slice-06 |
@@ -59,7 +59,10 @@ the freeze are these:
 - The top is not routed. Its first detailed-route pass left 15,327
   violations after 67 minutes on six threads, and the run was stopped. A map
   of cell area shows the 10 um logic column of each bank at 81 to 99% cell
-  area beside the SRAM pins, while most of the spine is at 45 to 75%
+  area beside the SRAM pins, while most of the spine is at 45 to 75%. Most
+  of the added cells there are hold buffers on the SRAM inputs. A wider
+  column (11.88 um) with padded cells took every 5 um bin under 80% at global
+  route (slice-14), and has not yet been routed in detail
   (`runs/slice_11_rebuild_route.rst`). The partition's route was slow for the
   same kind of reason, bins packed to the padding limit, and took 3 h 15 min
   (`runs/cluster_07_padded_route.rst`, `runs/cluster_08_signoff.rst`).
