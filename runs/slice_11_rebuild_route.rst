@@ -106,8 +106,22 @@ database. It was judged at global route against slice-12:
 
 The partition insertion in the routed slow view is 323 to 429 ps, balanced
 to 376 ps, and the tree needed eight trunk delay stages instead of ten. The
-floorplan check passes with the 11.89 um column. Both changes are kept. The
-trial was not taken to detailed routing in this session, and the SRAM clock
-change above was not tried.
+floorplan check passes with the 11.89 um column. Both changes are kept.
+
+The slice-14 database was then routed in detail on twelve threads (slice-15).
+The first pass took 32 minutes and left 14,618 violations, against 15,327 for
+slice-12, so the first pass alone does not show the change. The partition
+went from a similar first-pass count to none in three further passes, and
+the later passes, which the packed bins slowed there, decide this run too.
+The run was still in its second pass at the end of the session and left no
+routed database. The SRAM clock change above was not tried.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14618.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing      306    269      0   1516      0    295      0    308
+   Short                0   1021     52    585     17    116     50    284
+   eolKeepOut           0   2688      0    547      0    480      0    117
 
 No routed figure of the top exists from this run.
