@@ -51,7 +51,7 @@ on a design with fewer cells:
    eolKeepOut           0      0   2715      0    703      0    392      0    153
 
 The run was stopped in its second pass, since at the partition's rate the
-route could not end within the session, and the threads were needed for
+route could not end in the time left, and the threads were needed for
 the partition.
 
 A map of cell area in 5 um bins of the global-route database points at the
@@ -113,7 +113,7 @@ The first pass took 32 minutes and left 14,618 violations, against 15,327 for
 slice-12, so the first pass alone does not show the change. The partition
 went from a similar first-pass count to none in three further passes, and
 the later passes, which the packed bins slowed there, decide this run too.
-The run was still in its second pass at the end of the session and left no
+The run was stopped in its second pass and left no
 routed database. The SRAM clock change above was not tried.
 
 .. code-block:: text

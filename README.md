@@ -63,7 +63,7 @@ the freeze are these:
   of the added cells there are hold buffers on the SRAM inputs. A wider
   column (11.88 um) with padded cells took every 5 um bin under 80% at global
   route (slice-14); its detailed route left 14,618 violations after the
-  first pass and had not finished at the end of the session (slice-15)
+  first pass and was stopped in its second pass (slice-15)
   (`runs/slice_11_rebuild_route.rst`). The partition's route was slow for the
   same kind of reason, bins packed to the padding limit, and took 3 h 15 min
   (`runs/cluster_07_padded_route.rst`, `runs/cluster_08_signoff.rst`).
