@@ -83,7 +83,7 @@ cluster-image:
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory cluster-abstract
-	$(MAKE) --no-print-directory slice-final
+	$(MAKE) --no-print-directory slice-eco
 	bash scripts/signoff_all.sh
 
 # Checks run on every landing: bench and mutants at both levels, the

@@ -14,14 +14,16 @@ fail() {
   exit 1
 }
 
-# Latest stage that the flow wrote for a level
+# Latest stage that the flow wrote for a level, its repaired database first
 latest_odb() {
-  local results="$ROOT/build/$1/results/asap7/$1/base"
+  local results="$ROOT/build/$1/results/asap7/$1"
   for stage in $STAGES; do
-    if [ -f "$results/$stage.odb" ]; then
-      echo "$results/$stage.odb"
-      return
-    fi
+    for variant in eco base; do
+      if [ -f "$results/$variant/$stage.odb" ]; then
+        echo "$results/$variant/$stage.odb"
+        return
+      fi
+    done
   done
 }
 

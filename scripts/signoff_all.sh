@@ -8,7 +8,7 @@ cd "$ROOT"
 LOG="build/checks/signoff_all"
 THREADS="${SIGNOFF_THREADS:-8}"
 CLUSTER="build/rem_cluster/results/asap7/rem_cluster/base"
-SLICE="build/rem_slice/results/asap7/rem_slice/base"
+SLICE="build/rem_slice/results/asap7/rem_slice/eco"
 mkdir -p "$LOG"
 results=()
 

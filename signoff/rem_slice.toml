@@ -8,10 +8,11 @@ design = "designs/rem_slice.json"
 [vars]
 cluster_views = "build/rem_slice/cluster_views"
 
+# The routed top after its repair stage (make slice-eco)
 [files]
 synth = "build/rem_slice/results/asap7/rem_slice/base/1_2_yosys.v"
-odb = "build/rem_slice/results/asap7/rem_slice/base/6_final.odb"
-gds = "build/rem_slice/results/asap7/rem_slice/base/6_final.gds"
+odb = "build/rem_slice/results/asap7/rem_slice/eco/6_final.odb"
+gds = "build/rem_slice/results/asap7/rem_slice/eco/6_final.gds"
 
 # Modes
 [[mode]]

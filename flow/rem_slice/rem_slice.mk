@@ -13,7 +13,7 @@ SLICE_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   SLICE_SCAN_FREE=1
 
 .PHONY: slice-liberty slice-synth slice-plan slice-floorplan slice-place slice-check-place
-.PHONY: slice-cts slice-grt slice-route slice-final slice-image slice-early slice-cluster-views
+.PHONY: slice-cts slice-grt slice-route slice-final slice-eco slice-image slice-early slice-cluster-views
 
 # Position store view
 slice-liberty:
@@ -50,6 +50,19 @@ slice-route: slice-grt
 
 slice-final: slice-route
 	$(SLICE_FLOW) finish
+
+# Repair of the routed top, written as the fill stage of the eco variant and
+# taken from there through the final report and GDS
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/rem_slice/eco
+
+# Clock sink transition to repair to, in ps at the slow corner, where the
+# specification's 60 ps limit holds at the typical one (about 1.2 times faster)
+SLICE_ECO_CLOCK_SLEW = 60
+slice-eco: slice-final
+	ECO_SOURCE_ODB=$(CURDIR)/$(SLICE_RESULTS)/6_final.odb ECO_SOURCE_SDC=$(CURDIR)/$(SLICE_RESULTS)/6_final.sdc \
+	ECO_SOURCE_SPEF=$(CURDIR)/$(SLICE_RESULTS)/6_final.spef ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) \
+	  $(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rem_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 slice-image:
 	SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_IMAGE=doc/images/rem_slice_placed.png \

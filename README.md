@@ -12,9 +12,14 @@ port, and the rules are written over APB3.
 ![Placed rem_slice: four partitions around the spine and its eight SRAMs](doc/images/rem_slice_placed.png)
 
 The partition `rem_cluster` is signed off (`SIGNOFF PASS`, run cluster-13).
-The top `rem_slice` is **not signed off**: its detailed route has not
-finished. Every miss stands in `signoff/pending` with its figure, and the
-table below says what has been measured and what has not.
+The top `rem_slice` is routed with no violation and has been through a whole
+sign-off run (slice-16), but it is **not signed off**: clock slew at 20 long
+leaf nets and five long data nets fail, and flat timing misses on two
+scan-in paths. A repair stage on the routed database (`make slice-eco`)
+addresses the first two. Every miss stands in `signoff/pending` with its
+figure, and the table below says what has been measured and what has not.
+
+![Routed rem_slice, supply grid hidden (run slice-16)](doc/images/rem_slice_routed.png)
 
 ![Routed rem_cluster from the flow's final report (run cluster-13)](doc/images/rem_cluster_routed.png)
 
@@ -32,13 +37,16 @@ table below says what has been measured and what has not.
 | Placed setup WNS, partition (slow, scan, OCV) | no worse than -50 ps | +156.3 ps | cluster-10 |
 | Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps | slice-06 |
 | Setup and hold, partition, extracted (every mode and corner) | not negative | +12.3 ps setup (func, slow), +1.6 ps hold (func, fast) | cluster-13 |
-| Setup and hold at global route, top | not negative | +5.6 ps, +15.0 ps | slice-14 |
-| Detailed route | no violation | partition 0 (3 h 15 min on 8 threads); top stopped after its first pass at 15,327 | cluster-13, slice-13 |
+| Setup and hold, top, extracted (every mode and corner) | not negative | +13.2 ps setup (func, slow), +5.2 ps hold (func, fast), on the partition views | slice-16 |
+| Flat timing, both levels (slow and fast, both modes) | not negative | -53.7 ps setup (func, slow) on two scan-in paths; hold +0.4 ps | slice-16, cluster-13 |
+| Clock slew at the sinks, top | at most 60 ps (typical) | 113.0 ps, 89 of 9,030 sinks over | slice-16 |
+| Detailed route | no violation | partition 0 (3 h 15 min on 8 threads); top 0 (2 h 15 min on 12 threads) | cluster-13, slice-16 |
 | Die | from the plan | 203.63 x 370.71 um | slice-11 |
+| Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (42,402 flops, 16 through the partitions) and the partition's 4 | slice-14 clock-tree database with cluster-13 |
 | SLVT share | at most 35% | 10.31% (partition, final netlist), 28.7% (top, after synthesis) | cluster-13, slice-06 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.43% partition (sign-off); top estimate 1.48% under a 40 um bump array | cluster-13, slice-08 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.43% partition; 1.49% top under a 40 um bump array (sign-off, estimate on typical SRAM views) | cluster-13, slice-16 |
 | Idle power over full load | at most 15% | not measured: needs the routed netlists | |
-| Sign-off | SIGNOFF PASS at each level | partition: PASS, 27 checks; top: not run, no routed database | cluster-13 |
+| Sign-off | SIGNOFF PASS at each level | partition: PASS, 27 checks; top: FAIL, 27 passed, failed clocks, electrical and record | cluster-13, slice-16 |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
 something has a record.
@@ -56,31 +64,22 @@ the freeze are these:
 
 ## Open items
 
-- The top is not routed. Its first detailed-route pass left 15,327
-  violations after 67 minutes on six threads, and the run was stopped. A map
-  of cell area shows the 10 um logic column of each bank at 81 to 99% cell
-  area beside the SRAM pins, while most of the spine is at 45 to 75%. Most
-  of the added cells there are hold buffers on the SRAM inputs. A wider
-  column (11.88 um) with padded cells took every 5 um bin under 80% at global
-  route (slice-14); its detailed route left 14,618 violations after the
-  first pass and was stopped in its second pass (slice-15)
-  (`runs/slice_11_rebuild_route.rst`). The partition's route was slow for the
-  same kind of reason, bins packed to the padding limit, and took 3 h 15 min
-  (`runs/cluster_07_padded_route.rst`, `runs/cluster_08_signoff.rst`).
-- The partition's hold margin at the fast corner is +1.6 ps. Flat timing of
-  the routed slice is expected to read hold inside a block a few ps worse
-  than the block alone, so it must be read before the top is signed off.
-- The top's partition views in `build/rem_slice/cluster_views` are now
-  written from the routed partition. The top's clock tree of slice-11 was
-  balanced to the views of the partition's clock-tree database (insertion
-  344 to 474 ps); it must be checked against the routed views (394 ps of
-  latency at the slow corner) when the top is rebuilt.
-- The project's own idle-power and flat-timing scripts need the routed
-  netlists and parasitics, so they still end in `CHECK FAIL: could not run`.
-  The floorplan, four-state reset, SLVT and scan-shift scripts pass on the
-  placed databases.
-- On the top's clock-tree database, sign-off's size, placement and macros
-  checks pass; the rest waits for the routed database.
+- The top's clock slew (113 ps against 60 ps) and five slew misses on the
+  configuration bus, `clk_active` and `scan_out[18]` are repaired by
+  `flow/rem_slice/eco.tcl`, which splits the 20 slow clock leaves and
+  upsizes the five drivers on the routed database. The repaired database
+  has not been through sign-off yet (`runs/slice_12_final_route.rst`).
+- Flat timing misses setup by 53.7 ps on two scan-in paths into partition 2
+  in the functional mode. The partition views are written without a
+  driving cell, so they take the top's slow edge (170 ps) at the partition
+  pin as sharp. The next repair must size every top driver of a partition
+  input for its wire.
+- Hold inside the partitions reads +0.4 ps flat at the slow corner and
+  +3.1 ps at the fast one, against +1.6 ps for the partition alone.
+- The idle-power script has not yet run on the routed netlists.
+- Detailed routing is the long step at both levels (3 h 15 min and
+  2 h 15 min), and a repair's reroute repeats the router's first pass over
+  the whole die.
 - Both levels are larger than the plan: each match cell maps to about 128
   cells. The specification gives the outline and die as built.
 
@@ -109,6 +108,7 @@ Other targets:
 | `make cluster-final` | partition to routing, fill and GDS |
 | `make slice-place` | top to placement on the partition's views |
 | `make slice-final` | top to routing, fill and GDS |
+| `make slice-eco` | repair of the routed top (slew and clock slew), then its final report and GDS |
 | `make cluster-grt`, `make slice-grt` | stop at global route, to judge congestion before detailed routing |
 | `make cluster-abstract` | the partition's LEF and its Liberty at each corner, one corner a session |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own checks (`scripts/signoff_all.sh`); several hours, not part of CI |
