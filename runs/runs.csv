@@ -28,3 +28,4 @@ cluster-13,rem_cluster,192,flat,sign-off,40570,5632.2,54.25,7077.8,67.1,12.3,0.0
 slice-14,rem_slice,192,hierarchical,global route,26521,,79.2,,,5.6,0.0,15.0,0,,11.88 um bank logic column and one site of cell padding; routed partition views; no 5 um bin over 80% cell area (23 in slice-12); 5776 and 810 hold buffers
 slice-15,rem_slice,192,hierarchical,detailed route (unfinished),26521,,79.2,,,,,,0,14618,slice-14 routed on 12 threads; first pass 32 min; stopped in the second pass
 slice-16,rem_slice,192,hierarchical,sign-off,26521,,79.2,6025.6,81.8,13.2,0.0,5.2,0,0,slice-14 routed on 12 threads in 2 h 15 min; SIGNOFF FAIL on clock slew (113 ps; 89 sinks over 60 ps at TT) and 5 slew misses; flat timing -53.7 ps on two scan-in paths
+slice-17,rem_slice,192,hierarchical,repair (stopped),26521,,79.2,,,,,,0,788,slice-eco on slice-16: 5 drivers upsized and 20 clock leaves split; the reroute stopped in its third pass with DRT-1231 on two untouched flop pins beside new cells

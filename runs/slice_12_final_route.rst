@@ -130,16 +130,32 @@ and GDS as usual. It reads the flow's SPEF at both corners, then
   split nets, and fills again.
 
 On slice-16 it resized 5 cells and added 20 clock buffers, and rerouted 45
-nets (slice-17). The detailed route of the repair reran the router's first
-pass over the whole die (47 minutes to 80% on eight threads), about as long
-as a full route's first pass.
+nets (slice-17). Its detailed route reran the router's first pass over the
+whole die (55 minutes on eight threads, 1,552 violations, then 799), and
+stopped in the third pass after 2 h 5 min:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_crossbar/g_cluster\[0\].u_input_queue/g_entry\[5\].word\[19\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_merge/u_fifo/g_entry\[4\].word\[13\]$_DFF_P_/SI does not have access point
+   Error: eco.tcl, 206 DRT-1231
+
+Both pins belong to flops that were neither moved nor resized, and whose
+nets kept their wires. A new clock buffer placed beside such a flop changes
+which access points of its pins the router accepts, and a net that keeps its
+old wire is not given a new one. The stage now also destroys the wires of
+every signal net of each cell within 0.27 um (a row height) of a new or
+resized cell, so that those nets are routed again with the rest. That
+version has not run yet.
 
 Flat timing
 -----------
 
 ``scripts/flat_timing.tcl`` read the slice-16 netlist and SPEF with the
 routed partition's netlist and SPEF for each copy, at the slow and fast
-corners in both modes:
+corners in both modes. It was run twice, first on the flow's SPEF of each
+level and then on the sign-off runs' own extraction (``SS.spef`` and
+``FF.spef``), with the same figures:
 
 .. code-block:: text
 
@@ -161,11 +177,11 @@ reads the view and passes the path. Hold inside the partitions is +0.4 ps
 Not done
 --------
 
-- The repaired database was not yet through sign-off when this record was
-  written; its figures go in runs/runs.csv as slice-17 when they are read.
+- The repair stage has not yet produced a database, so the clock slew and
+  slew misses stand as measured on slice-16.
 - The scan-in paths above need a driver sized for the partition pin's load
   in the next repair, with the same rule for every top net that ends on a
   partition input (the configuration bus reaches the partitions at 367 to
   381 ps, which the partition views don't limit).
-- Flat timing read the flow's single-corner SPEF of both levels, since the
-  sign-off runs keep their parasitics under another name.
+- The flat figures of the fast corner in shift mode come from the first of
+  the two runs; the second was still running when this was written.

@@ -1,6 +1,7 @@
 # Idle power check
 
 import argparse
+import hashlib
 import os
 import re
 import shutil
@@ -16,6 +17,7 @@ WINDOWS = ("full", "idle")
 PARTITIONS = ("u_cluster0", "u_cluster1", "u_cluster2", "u_cluster3")
 SRAMS = ("fakeram7_256x32", "fakeram7_256x34", "fakeram7_128x64")
 THREADS = 4
+TIME_LIMIT_S = 4 * 3600
 
 # The clock gate's latch is beyond Yosys's Liberty reader, so its model is written here.
 CLOCK_GATE_MODEL = """
@@ -60,17 +62,20 @@ def say(text):
 def run(command, log, cwd=ROOT):
     say(f"running {' '.join(command[:3])} ... (log {log})")
     with open(log, "w") as out:
-        status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT, cwd=cwd)
+        status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT, cwd=cwd, timeout=TIME_LIMIT_S)
     if status != 0:
         raise RuntimeError(f"{command[0]} failed with status {status}, see {log}")
 
 
 def level_file(level, signoff_path, flow_name):
-    """The sign-off run's own file where it exists, else the flow's final one."""
+    """The sign-off run's own file where it exists, else the flow's final one, repaired if it was."""
     from_signoff = os.path.join(ROOT, "build", "signoff", level, signoff_path)
     if os.path.exists(from_signoff):
         return from_signoff
-    return os.path.join(ROOT, "build", level, "results", "asap7", level, "base", flow_name)
+    results = os.path.join(ROOT, "build", level, "results", "asap7", level)
+    if os.path.exists(os.path.join(results, "eco", flow_name)):
+        return os.path.join(results, "eco", flow_name)
+    return os.path.join(results, "base", flow_name)
 
 
 def cell_models(work):
@@ -98,10 +103,24 @@ def cell_models(work):
     return path
 
 
-def simulate(work, netlists, window=None):
-    """Build the bench on the final netlists once, then run the workload, optionally dumping a window."""
+def stamp_of(paths):
+    return "".join(f"{path} {os.path.getsize(path)} {os.path.getmtime(path)}\n" for path in paths)
+
+
+def simulate(work, netlists, jobs, window=None):
+    """Build the bench on the given netlists once, then run the workload, optionally dumping a window."""
     binary = os.path.join(work, "obj", "Vrem_slice_tb")
-    if not os.path.exists(binary):
+    stamp_path = os.path.join(work, "obj", "netlists.stamp")
+    bench = sorted(os.path.join(ROOT, folder, name) for folder in ("tb", os.path.join("rtl", "models"))
+                   for name in os.listdir(os.path.join(ROOT, folder)))
+    written = hashlib.sha1((CLOCK_GATE_MODEL + DUMP_MODULE).encode()).hexdigest()
+    stamp = stamp_of(netlists + bench) + f"models {written}\n"
+    built = os.path.exists(binary) and os.path.exists(stamp_path) and open(stamp_path).read() == stamp
+    if built:
+        say(f"reusing {binary}, built from the same netlists and bench")
+    else:
+        # Remove an earlier build, which may hold other netlists or an older bench
+        shutil.rmtree(os.path.join(work, "obj"), ignore_errors=True)
         dump = os.path.join(work, "power_window_dump.sv")
         with open(dump, "w") as out:
             out.write(DUMP_MODULE)
@@ -114,8 +133,10 @@ def simulate(work, netlists, window=None):
                   os.path.join(ROOT, "rtl", "models", "fakeregfile_128x64.sv")]
         # Trace the netlist's own underscore names too, or most nets get no activity.
         run(["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-             "-j", str(THREADS), "--top-module", "rem_slice_tb", "-Mdir", os.path.join(work, "obj"),
+             "-j", str(jobs), "--top-module", "rem_slice_tb", "-Mdir", os.path.join(work, "obj"),
              f"-I{os.path.join(ROOT, 'tb')}"] + netlists + models + sources, os.path.join(work, "verilator.log"))
+        with open(stamp_path, "w") as out:
+            out.write(stamp)
     arguments = [binary, "+test=workload", "+period_ns=1.0"]
     name = "workload"
     if window:
@@ -185,15 +206,21 @@ def main():
     parser = argparse.ArgumentParser(description="Idle over full-load standard-cell power of the final netlists")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "idle_power"))
     parser.add_argument("--limit", type=float, default=LIMIT_PCT)
+    parser.add_argument("--top-netlist", default=level_file("rem_slice", "layout/final.v", "6_final.v"))
+    parser.add_argument("--top-spef", default=level_file("rem_slice", "parasitics/TT.spef", "6_final.spef"))
+    parser.add_argument("--partition-netlist", default=level_file("rem_cluster", "layout/final.v", "6_final.v"))
+    parser.add_argument("--partition-spef",
+                        default=level_file("rem_cluster", "parasitics/TT.spef", "6_final.spef"))
+    parser.add_argument("--jobs", type=int, default=THREADS, help="Verilator build jobs")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
     # Find the final views of both levels
     files = {
-        "top_netlist": level_file("rem_slice", "layout/final.v", "6_final.v"),
-        "top_spef": level_file("rem_slice", "parasitics/typical.spef", "6_final.spef"),
-        "partition_netlist": level_file("rem_cluster", "layout/final.v", "6_final.v"),
-        "partition_spef": level_file("rem_cluster", "parasitics/typical.spef", "6_final.spef"),
+        "top_netlist": os.path.abspath(args.top_netlist),
+        "top_spef": os.path.abspath(args.top_spef),
+        "partition_netlist": os.path.abspath(args.partition_netlist),
+        "partition_spef": os.path.abspath(args.partition_spef),
         "sdc": os.path.join(ROOT, "constraints", "rem_slice.func.sdc"),
     }
     missing = [path for path in files.values() if not os.path.exists(path)]
@@ -208,11 +235,17 @@ def main():
         say(f"{key}: {path}")
 
     # Find the windows on the final netlists, then dump each one
+    # The workload must pass, since the activity of a failing run says nothing of the design.
     netlists = [files["partition_netlist"], files["top_netlist"]]
-    windows = windows_from(simulate(args.work, netlists))
+    log = simulate(args.work, netlists, args.jobs)
+    if not re.search(r"^BENCH PASS", log, flags=re.M):
+        failure = re.search(r"^BENCH FAIL.*", log, flags=re.M)
+        raise RuntimeError(f"the workload fails on the netlists: {failure.group(0) if failure else 'no verdict'}")
+    say("the workload passes on the netlists")
+    windows = windows_from(log)
     power = {}
     for window in windows:
-        simulate(args.work, netlists, window)
+        simulate(args.work, netlists, args.jobs, window)
         power[window["name"]] = power_of(args.work, window, **files)
     if power["full"] <= 0:
         raise ValueError("full-load power is not positive")

@@ -16,13 +16,18 @@ proc check_fail {reason} {
   exit 1
 }
 
-# Prefer the sign-off run's own netlist and parasitics, else the flow's final ones
+# Prefer the sign-off run's own netlist and parasitics, else the flow's final
+# ones, from the repaired variant where there is one
 proc level_file {root level signoff_path flow_name} {
   set from_signoff [file join $root build signoff $level $signoff_path]
   if {[file exists $from_signoff]} {
     return $from_signoff
   }
-  return [file join $root build $level results asap7 $level base $flow_name]
+  set results [file join $root build $level results asap7 $level]
+  if {[file exists [file join $results eco $flow_name]]} {
+    return [file join $results eco $flow_name]
+  }
+  return [file join $results base $flow_name]
 }
 
 # Run every corner and mode in a session of its own, unless FLAT_CORNER and
@@ -30,24 +35,33 @@ proc level_file {root level signoff_path flow_name} {
 if {![info exists ::env(FLAT_CORNER)]} {
   set failures {}
   set sta [info nameofexecutable]
+  set session_limit 7200
   foreach corner $corners {
     foreach mode $modes {
       say "session: corner $corner, mode $mode"
       set ::env(FLAT_CORNER) $corner
       set ::env(FLAT_MODE) $mode
-      set status [catch {exec $sta -no_splash -exit [info script] 2>@1} output]
+      set status [catch {exec timeout $session_limit $sta -no_splash -exit [info script] 2>@1} output]
+      set verdict ""
       foreach line [split $output "\n"] {
         if {[string match "flat:*" $line]} {
           puts $line
-        } elseif {[string match "CHECK FAIL:*" $line]} {
-          lappend failures "$corner $mode: [string range $line 12 end]"
+        } elseif {[string match "CHECK *" $line]} {
+          set verdict $line
         }
       }
-      if {$status && ![string match "*CHECK FAIL:*" $output]} {
-        lappend failures "$corner $mode: the session stopped ([lindex [split [string trim $output] "\n"] end])"
+      if {[string match "CHECK FAIL: *" $verdict]} {
+        lappend failures [string range $verdict 12 end]
+      } elseif {$status && [lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 124} {
+        lappend failures "cannot run $corner $mode: the session ran past $session_limit s"
+      } elseif {$status || $verdict ne "CHECK PASS"} {
+        lappend failures "cannot run $corner $mode: the session stopped ([lindex [split [string trim $output] "\n"] end])"
       }
     }
   }
+
+  # Name a session that could not run ahead of any slack
+  set failures [concat [lsearch -all -inline $failures "cannot run *"] [lsearch -all -inline -not $failures "cannot run *"]]
   if {[llength $failures] > 0} {
     check_fail "[lindex $failures 0][expr {[llength $failures] > 1 ? " (and [expr {[llength $failures] - 1}] more)" : ""}]"
   }
@@ -61,9 +75,19 @@ set process [dict get {slow SS fast FF} $corner]
 
 # Find the files of both levels
 set top_netlist [level_file $root rem_slice layout/final.v 6_final.v]
-set top_spef [level_file $root rem_slice parasitics/$corner.spef 6_final.spef]
+set extraction [dict get {slow SS fast FF} $corner]
+set top_spef [level_file $root rem_slice parasitics/$extraction.spef 6_final.spef]
 set partition_netlist [level_file $root rem_cluster layout/final.v 6_final.v]
-set partition_spef [level_file $root rem_cluster parasitics/$corner.spef 6_final.spef]
+set partition_spef [level_file $root rem_cluster parasitics/$extraction.spef 6_final.spef]
+
+# Take other files where the environment names them, one parasitics file serving both corners
+foreach {name variable} {top_netlist FLAT_TOP_NETLIST top_spef FLAT_TOP_SPEF
+                         partition_netlist FLAT_PARTITION_NETLIST partition_spef FLAT_PARTITION_SPEF} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    set $name [file normalize $::env($variable)]
+    say "$variable: [set $name]"
+  }
+}
 set sdc [file join $root constraints rem_slice.$mode.sdc]
 set lib_dir [file join $flow_home platforms asap7 lib NLDM]
 set libraries {}
@@ -100,25 +124,74 @@ read_verilog $top_netlist
 link_design rem_slice
 say "linked rem_slice from $top_netlist and $partition_netlist"
 
-# Read the constraints and the parasitics of every copy
-read_sdc $sdc
-say "read $sdc"
+# Check that each partition copy is the netlist, not an empty box
+foreach instance $partitions {
+  set cell [get_cells -quiet $instance]
+  if {[llength $cell] != 1} {
+    check_fail "cannot run $corner $mode: no partition instance $instance in the top"
+  }
+  if {![get_property $cell is_hierarchical]} {
+    check_fail "cannot run $corner $mode: $instance is a black box, $partition_netlist holds no [get_property $cell ref_name]"
+  }
+}
+
+# Read the parasitics of the top and of every copy
 read_spef $top_spef
 say "read $top_spef"
 foreach instance $partitions {
-  if {[llength [get_cells -quiet $instance]] != 1} {
-    check_fail "no partition instance $instance in the top"
-  }
   read_spef -path $instance $partition_spef
 }
 say "read $partition_spef for [join $partitions {, }]"
+
+# Check that every driver with a load has parasitics
+# Unloaded drivers, such as the tree's dummy loads, are left out. The search
+# stops at 20 names, since a wrong file leaves most of the design unannotated.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  if {[llength [get_pins -quiet $name]] == 1} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {[llength $net] != 1 || $net eq "NULL"} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend unannotated $name
+    if {[llength $unannotated] >= 20} {
+      break
+    }
+  }
+}
+regexp {Found (\d+) unannotated drivers} $annotation -> drivers
+say "$drivers drivers without parasitics, [llength $unannotated] of them loaded"
+if {[llength $unannotated] > 0} {
+  check_fail "cannot run $corner $mode: loaded drivers without parasitics, first [lindex $unannotated 0]"
+}
+
+# Read the constraints with the tree built
+# The port delays count from the mean clock arrival at the registers, which
+# the SDC measures as it is read, so the clocks and parasitics must be in place.
+set ::clock_tree_built 1
+read_sdc $sdc
 set_propagated_clock [all_clocks]
+say "read $sdc"
 
 # Report the worst paths
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
+if {$setup > 1e6 || $hold > 1e6} {
+  check_fail "cannot run $corner $mode: no constrained path, setup [format %.3g $setup] ps, hold [format %.3g $hold] ps"
+}
 say "$corner $mode: worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps"
 say "not read: the partitions' own SDC, since the top's constraints time the flat design"
 if {$setup < 0 || $hold < 0} {

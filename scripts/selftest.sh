@@ -9,7 +9,7 @@ ROOT="$(cd "$(dirname "$0")/.." && pwd)"
 if [ $# -gt 0 ]; then
   faults=("$@")
 else
-  faults=(floorplan slvt xprop scan_shift)
+  faults=(floorplan slvt xprop scan_shift flat_timing idle_power)
 fi
 
 missed=()

@@ -194,6 +194,41 @@ foreach inst $resized_insts {
     }
   }
 }
+# Reroute the neighbours' nets too
+# A cell placed or widened beside a routed cell can block the access points
+# of that cell's pins, and the router then stops with DRT-1231 on nets that
+# were not touched. Every signal net of a cell within a row height of a
+# changed cell is routed again.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(0.27 * $dbu)}]
+set boxes {}
+foreach inst $resized_insts {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [lsearch -exact $resized_insts $inst] >= 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend changed_nets $net
+        }
+      }
+      break
+    }
+  }
+}
+puts "eco: $neighbours cells beside the changed ones"
+
 set rerouted 0
 foreach net [lsort -unique $changed_nets] {
   if {[$net getWire] ne "NULL"} {

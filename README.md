@@ -16,7 +16,7 @@ The top `rem_slice` is routed with no violation and has been through a whole
 sign-off run (slice-16), but it is **not signed off**: clock slew at 20 long
 leaf nets and five long data nets fail, and flat timing misses on two
 scan-in paths. A repair stage on the routed database (`make slice-eco`)
-addresses the first two. Every miss stands in `signoff/pending` with its
+is written for the first two and has not yet produced a database. Every miss stands in `signoff/pending` with its
 figure, and the table below says what has been measured and what has not.
 
 ![Routed rem_slice, supply grid hidden (run slice-16)](doc/images/rem_slice_routed.png)
@@ -45,7 +45,7 @@ figure, and the table below says what has been measured and what has not.
 | Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (42,402 flops, 16 through the partitions) and the partition's 4 | slice-14 clock-tree database with cluster-13 |
 | SLVT share | at most 35% | 10.31% (partition, final netlist), 28.7% (top, after synthesis) | cluster-13, slice-06 |
 | Static IR drop | 1.0% partition, 2.0% top | 0.43% partition; 1.49% top under a 40 um bump array (sign-off, estimate on typical SRAM views) | cluster-13, slice-16 |
-| Idle power over full load | at most 15% | not measured: needs the routed netlists | |
+| Idle power over full load | at most 15% | 8.58% on a global-route stand-in of the top (not a result); routed netlists not yet measured | slice-14 stand-in, cluster-13 |
 | Sign-off | SIGNOFF PASS at each level | partition: PASS, 27 checks; top: FAIL, 27 passed, failed clocks, electrical and record | cluster-13, slice-16 |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
@@ -67,8 +67,10 @@ the freeze are these:
 - The top's clock slew (113 ps against 60 ps) and five slew misses on the
   configuration bus, `clk_active` and `scan_out[18]` are repaired by
   `flow/rem_slice/eco.tcl`, which splits the 20 slow clock leaves and
-  upsizes the five drivers on the routed database. The repaired database
-  has not been through sign-off yet (`runs/slice_12_final_route.rst`).
+  upsizes the five drivers on the routed database. Its first run (slice-17)
+  stopped in the reroute with DRT-1231 on two untouched flop pins beside new
+  clock buffers; the stage now reroutes the nets of neighbouring cells too,
+  and has not run since (`runs/slice_12_final_route.rst`).
 - Flat timing misses setup by 53.7 ps on two scan-in paths into partition 2
   in the functional mode. The partition views are written without a
   driving cell, so they take the top's slow edge (170 ps) at the partition
@@ -76,7 +78,10 @@ the freeze are these:
   input for its wire.
 - Hold inside the partitions reads +0.4 ps flat at the slow corner and
   +3.1 ps at the fast one, against +1.6 ps for the partition alone.
-- The idle-power script has not yet run on the routed netlists.
+- The idle-power script has not yet given a verdict on the routed netlists.
+  On a stand-in of the top written from its global-route database, with the
+  routed partition, idle standard-cell power read 8.58% of full load (limit
+  15%). Its Verilator build of about 120,000 cells takes one to two hours.
 - Detailed routing is the long step at both levels (3 h 15 min and
   2 h 15 min), and a repair's reroute repeats the router's first pass over
   the whole die.
