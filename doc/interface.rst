@@ -495,7 +495,16 @@ Cell configuration word
    * - 13
      - ``ENABLE``
      - Cell in use. Cleared by a core reset.
-   * - 31:14
+   * - 14
+     - ``SUFFIX``
+     - The cell ends a suffix rule. Its hit is written ahead of the other
+       hits of its byte that have not left the slot.
+   * - 15
+     - ``HOLD``
+     - The cell ends a prefix rule whose suffix ends in a later group. Its hit
+       stays in the slot until the slot leaves the next later group with an
+       enabled ``SUFFIX`` end cell. Ignored when ``SUFFIX`` is set.
+   * - 31:16
      - 
      - Reserved, read 0
 
@@ -709,9 +718,12 @@ Drops and throttle
 A hit is dropped and counted in exactly two cases.
 
 * ``THIRD_HIT_DROPS`` counts every hit of a byte in one cluster beyond the
-  first two. The two kept are those of the two lowest-numbered end cells
-  that match the byte, wherever they lie in the array, and they leave the
-  cluster in that order. The count does not depend on other traffic.
+  first two. The two kept are the first two that the array writes for the
+  byte: group by group along the array, and within a group the end cells with
+  ``SUFFIX`` first, then the others, each in increasing cell number. They
+  leave the cluster in that order, except that a held hit leaves only after
+  its release and a suffix hit goes ahead of an earlier hit of its byte that
+  has not yet left. The count does not depend on other traffic.
 * ``QUEUE_DROPS`` counts a hit that finds no free entry in the 16-entry hit
   queue. In one cycle up to three hits can arrive, the tail's two (older
   byte) ahead of the one from the column registers, and they take the
@@ -721,8 +733,9 @@ A hit is dropped and counted in exactly two cases.
   or by a configuration access to the action table).
 
 A cluster resolves one hit a cycle, so a sustained rate above one hit a byte
-fills the queue. ``hit_hiwater`` rises when a hit reaches the last column or
-the queue passes 8 entries, and ``s_axis_tready`` is low while any cluster's
+fills the queue. ``hit_hiwater`` is high while the last column holds a hit
+that the eject tree does not take in that cycle, or while the queue holds more
+than 8 entries, and ``s_axis_tready`` is low while any cluster's
 ``hit_hiwater`` (registered at the top) is high. ``STATUS.THROTTLED`` shows
 this. Every hit that the rules produce is either resolved (a report, a prefix
 or suffix request, or a silent action none) or counted once in one of the

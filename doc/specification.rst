@@ -84,8 +84,8 @@ The cells form ``CELLS_PER_CLUSTER/8`` groups of eight, and cell *i* belongs
 to group *i*/8. The groups form a pipeline in which a slot advances one group a
 cycle, and the eight cells of a group all read the group's register, which holds the
 byte and its class vector. Each cell holds its configuration word (a character
-or class index, the class flag, the quantifier, the start and end flags and
-the enable bit) and one state register. A cell's state says whether its rule
+or class index, the class flag, the quantifier, the start and end flags, the
+suffix and hold flags and the enable bit) and one state register. A cell's state says whether its rule
 prefix matched up to the last valid byte that the cell saw.
 
 Because the next group sees byte *p* one cycle later, the states of a group's
@@ -101,18 +101,31 @@ its flow, packet number and offset without a lookup.
 Hits and ejection
 ~~~~~~~~~~~~~~~~~
 
-A slot has two hit fields, each a valid bit and an 8-bit action index, and a
-count of the hits that its byte has produced so far in the cluster. When the
-slot moves from a group into the next, the group writes its matching end cells
-in increasing cell number into the fields that the count has not yet used.
-A cluster therefore keeps at most two hits of each byte, those of the two
-lowest-numbered end cells that match. Every cycle the eject tree takes the
-older field of the slot furthest down the array that holds a hit, which is
-always the oldest byte. Ejection clears the field's valid bit but leaves the
-count, so a field is never used twice. The tree has one register for each column of
-eight groups and one cluster register. When the slot leaves the last group,
-the tail writes its remaining hit fields into the 16-entry hit queue in one
-cycle, behind anything taken earlier, so no hit leaves the array unseen.
+A slot has two hit fields, each a valid bit, a held bit and an 8-bit action
+index, and a count of the hits that its byte has produced so far in the
+cluster. When the slot moves from a group into the next, the group writes its
+matching end cells into the fields that the count has not yet used, those
+with the suffix flag first and then the others, each in increasing cell
+number. A cluster therefore keeps at most two hits of each byte. A suffix hit
+that is written while the first field still holds a hit takes the first field,
+and that hit moves to the second, so a suffix always leaves ahead of a prefix
+of the same byte.
+
+A hit from an end cell with the hold flag is written held. A held hit cannot
+be ejected. It is released when its slot leaves the next later group that
+holds an enabled end cell with the suffix flag, in the same cycle as that
+group writes its own hits. A prefix that ends in an earlier group than its
+suffix therefore leaves the array as if it had ended in the suffix's group,
+and the two reach the bank in byte order (see `Rule placement`_).
+
+Every cycle the eject tree takes the first field that holds a hit which is
+not held, in the slot furthest down the array that has one. That slot holds
+the oldest byte with a hit that can leave. Ejection clears the field's valid
+bit but leaves the count, so a field is never used twice. The tree has one
+register for each column of eight groups and one cluster register. When the
+slot leaves the last group, the tail writes its remaining hit fields, held
+ones too, into the 16-entry hit queue in one cycle, behind anything taken
+earlier, so no hit leaves the array unseen.
 
 Action table
 ~~~~~~~~~~~~
@@ -224,28 +237,38 @@ to the same entry gets the entry from the write still in flight, so
 back-to-back requests see each other in order.
 
 A scrubber visits the next position entry in a spare port cycle, and takes at
-least one cycle in every 64. It invalidates an entry when (packet counter -
-stored number) mod 2\ :sup:`31` is at least 2\ :sup:`30`. A full sweep
-therefore takes at most 8,192 cycles, which is far less than the 2\ :sup:`30`
-packets that an entry must fall behind before it is removed, so an entry can
-never pair with a later packet after the number wraps.
+least one cycle in every 64. A full sweep therefore takes at most 8,192
+cycles. The scrubber invalidates an entry when (packet counter - stored
+number) mod 2\ :sup:`31` is at least 2\ :sup:`30`, which is far more than a
+sweep, so an entry can never pair with a later packet after the number wraps.
+
+The scrubber also expires offsets that have fallen too far behind, so that a
+16-bit distance never wraps. The ingress gives the banks the packet number and
+offset of the last byte it issued. For an entry of that packet, an offset
+more than 40,000 behind that byte, (issued offset - stored offset) mod 65,536
+above 40,000, has expired. An expired oldest offset is replaced by the newest,
+and an entry whose newest offset has expired is invalidated. No bound reaches
+32,768, so an expired offset could never have matched again. A stored offset
+is visited at most 8,192 cycles after it passes 40,000 bytes behind, while
+the issued offset is still fewer than 65,536 bytes ahead of it, so the
+subtraction is exact when it is made. A suffix therefore never pairs with a
+prefix 65,536 bytes or more before it.
 
 After a core reset, and when ``CONTROL.CLEAR`` is written, every bank writes
 all 128 position entries invalid in 128 cycles and accepts no request
 meanwhile.
 
 The following cases are specified deviations from the regular expression.
-They follow from keeping two offsets and 16-bit offsets, and they are not
-errors.
+They follow from keeping two offsets, and they are not errors.
 
 * Only the oldest and the newest prefix end are kept. A match for which only
   a middle prefix fits is missed. For example, ``ab.{6,9}cd`` (bounds 8 to
   11) on ``abxabxxxabxxxcd`` has prefix ends at offsets 1, 4 and 9 and the
   suffix end at 14. The distances are 13, 10 and 5, only the middle one fits,
   and no report is sent.
-* In a packet longer than 65,536 bytes, a prefix end 65,536 bytes or more
-  before the suffix is taken at its distance modulo 65,536. A report can then
-  be sent that the expression does not match.
+* An oldest offset that expires is replaced by the newest one, which can be
+  a middle prefix end. Whether a middle prefix end is kept this way depends on
+  the cycle in which the scrubber visits the entry.
 * After ``PACKET_NUMBER`` is preset, an entry left from before can compare
   equal to a later packet until the scrubber has passed it. Allow 8,192 cycles
   after a preset, or run a clear, before relying on the pairing.
@@ -259,14 +282,18 @@ them.
 * A rule occupies consecutive cells. Its first cell has the start flag, its
   last cell the end flag, and every cell of it the enable bit.
 * A rule contains at most three consecutive optional or starred cells.
-* Every rule that writes or reads one counter entry ends in one group of one
-  cluster. Its hits are then detected in byte order and, with oldest-first
-  ejection and first-in first-out order on each path, reach the bank in byte
-  order.
-* In that group, the suffix rule's end cell has a lower number than every
-  prefix rule's end cell for the same entry. The suffix hit then ejects
-  before the prefix hit of the same byte, and a prefix and a suffix ending on
-  the same byte never pair.
+* Every rule that writes or reads one counter entry lies in one cluster. The
+  suffix rule's end cells have the suffix flag, and no other cell has it.
+* Each prefix rule of the entry ends in the suffix's group or in an earlier
+  one. A prefix that ends in an earlier group has the hold flag on its end
+  cells, and the first later group that holds a suffix end cell must be its
+  own suffix's group. The hits of the entry then leave the array from one
+  group, are detected in byte order and, with oldest-first ejection and
+  first-in first-out order on each path, reach the bank in byte order. A
+  suffix hit goes ahead of a prefix hit of the same byte, so a prefix and a
+  suffix ending on the same byte never pair.
+* The loader places a bounded rule as its prefix followed by its suffix. With
+  the hold flag, neither part is limited in length by the group size.
 * The bounds minimum is at least 1, the maximum is at least the minimum, and
   both are below 32,768.
 * With more than 256 cells in a cluster, end cells *n* and *n+256* share
@@ -285,8 +312,11 @@ two kinds of hit are dropped and counted in the cluster's status registers:
 * A hit that arrives at a full hit queue is dropped and counted in
   ``QUEUE_DROPS``.
 
-A cluster raises ``hit_hiwater`` while a hit rides in its last column (the
-last eight groups) or its hit queue holds more than 8 entries. While any
+A cluster raises ``hit_hiwater`` while its last column (the last eight
+groups) holds a hit that the eject tree does not take in that cycle, or while
+its hit queue holds more than 8 entries. A stream
+of one hit a byte that the tree takes as it arrives does not throttle the
+input, wherever its rule ends. While any
 cluster raises it, ``s_axis_tready`` is low. Hits already in the array can
 still be dropped after the throttle, and they are counted. The exact
 conditions at the ports are given in *Interface*.
