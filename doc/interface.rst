@@ -690,8 +690,17 @@ Scrubber against requests
 A scrubber visit and a request to the same entry are served one after the
 other, and the scrubber decides on the entry as it is after every earlier
 request. The scrubber never invalidates an entry whose packet number is less
-than 2\ :sup:`30` behind the packet counter, so no live entry is lost. Each
-entry is visited at least once in every 8,192 cycles.
+than 2\ :sup:`30` behind the packet counter, unless the entry belongs to the
+issued packet and its newest offset is more than 40,000 bytes behind the
+issued byte. In an entry of the issued packet, an oldest offset more than
+40,000 bytes behind is replaced by the newest. A request that follows the
+visit sees the changed entry. Each entry is visited at least once in every
+8,192 cycles.
+
+The banks see the packet number and offset of each issued byte two clock
+edges after the serializer issues it, more than ten edges before any hit of
+that byte can reach a bank, so a stored offset is never ahead of the issued
+one.
 
 Clear against requests
 ~~~~~~~~~~~~~~~~~~~~~~
