@@ -27,6 +27,10 @@ module rem_counter_bank #(
   input  logic        clear_write,
   input  logic [6:0]  clear_index,
   input  logic [30:0] packet_counter,
+  input  logic [30:0] expiry_packet,
+  input  logic [15:0] expiry_offset,
+  input  logic [15:0] expiry_limit,
+  input  logic        expiry_wrap,
 
   output logic        result_valid,
   output logic [47:0] result_data,
@@ -82,6 +86,12 @@ module rem_counter_bank #(
   logic [30:0] packet_age;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        stale;
+  logic        in_issued_packet;
+  logic        oldest_expired;
+  logic        newest_expired;
+  logic        scrub_invalidate;
+  logic        scrub_change;
+  logic [63:0] scrub_data;
   logic [63:0] prefix_data;
 
   // In-flight write and the write just done
@@ -127,6 +137,15 @@ module rem_counter_bank #(
   logic [6:0]  scrub_pointer;
   logic        scrub_force;
   logic        bounds_clk;
+
+  // An offset expires in the window (issued offset, limit], which wraps past 65,535 with the limit
+  function automatic logic offset_expired(input logic [15:0] offset);
+    logic after_issued;
+    logic up_to_limit;
+    after_issued = offset > expiry_offset;
+    up_to_limit = offset <= expiry_limit;
+    return expiry_wrap ? (after_issued || up_to_limit) : (after_issued && up_to_limit);
+  endfunction
 
   // Reserve a result slot for every suffix in flight
   assign in_flight = 3'(r0_suffix) + 3'(s1_suffix) + 3'(s2_valid) + 3'(r3_valid);
@@ -260,11 +279,24 @@ module rem_counter_bank #(
   assign stale = position[63] && packet_age[30];
   assign prefix_data = {1'b1, s1_packet, same_packet ? position[31:16] : s1_offset, s1_offset};
 
-  // Write a prefix, a stale entry's invalidation or a clear
-  assign write_load = clear_write || s1_prefix || (s1_scrub && stale);
+  // Expire offsets of the issued packet that lie more than 40,000 bytes behind
+  assign in_issued_packet = position[63] && (position[62:32] == expiry_packet);
+  assign oldest_expired = in_issued_packet && offset_expired(position[31:16]);
+  assign newest_expired = in_issued_packet && offset_expired(position[15:0]);
 
-  // Open the write register on every scrub visit, because the stale test
-  // comes from the position read too late for a gate enable
+  // Invalidate a stale entry or one whose newest offset expired, else move the newest into the oldest.
+  // Clear only the valid bit, since no field of an invalid entry is read, to keep the late select off 63 bits.
+  assign scrub_invalidate = stale || newest_expired;
+  assign scrub_change = scrub_invalidate || oldest_expired;
+  assign scrub_data = {!scrub_invalidate, position[62:32], position[15:0], position[15:0]};
+
+  // Write a prefix, a scrub change or a clear.
+  // A scrub decides on the forwarded entry and writes through the same register as a prefix,
+  // so it never undoes a prefix in flight, and a request behind it forwards its write.
+  assign write_load = clear_write || s1_prefix || (s1_scrub && scrub_change);
+
+  // Open the write register on every scrub visit, because the scrub tests
+  // come from the position read too late for a gate enable
   assign write_open = clear_write || s1_prefix || s1_scrub;
 
   always_ff @(posedge clk) begin
@@ -284,7 +316,13 @@ module rem_counter_bank #(
 
   always_ff @(posedge write_clk) begin
     w_entry <= write_entry_next;
-    w_data <= (s1_prefix && !clear_write) ? prefix_data : 64'd0;
+    if (clear_write) begin
+      w_data <= 64'd0;
+    end else if (s1_prefix) begin
+      w_data <= prefix_data;
+    end else begin
+      w_data <= scrub_data;
+    end
   end
 
   rem_clock_gate u_previous_gate (

@@ -23,6 +23,8 @@ module rem_ingress (
   input  logic        packet_write,
   input  logic [31:0] packet_write_value,
   output logic [31:0] packet_number,
+  output logic [30:0] issued_packet,
+  output logic [15:0] issued_offset,
 
   output logic        slot_valid,
   output logic [1:0]  slot_kind,
@@ -187,6 +189,19 @@ module rem_ingress (
   end
 
   assign packet_number = packet_counter;
+
+  // Keep the packet number and offset of the last byte issued
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_packet <= '0;
+      issued_offset <= '0;
+    end else if (emit) begin
+      if (emit_sop) begin
+        issued_packet <= packet_counter[30:0];
+      end
+      issued_offset <= emit_offset;
+    end
+  end
 
   // Pick the byte
   assign head_data = entry_data[read_pointer];

@@ -72,6 +72,8 @@ module rem_slice (
   logic             packet_write;
   logic [31:0]      packet_write_value;
   logic [31:0]      packet_number;
+  logic [30:0]      issued_packet;
+  logic [15:0]      issued_offset;
   logic             config_busy;
 
   // Slots
@@ -130,6 +132,11 @@ module rem_slice (
   logic [3:0][15:0] bank_flow;
   logic [3:0][15:0] bank_rule;
   logic [3:0]       bank_idle;
+  logic             expiry_clk;
+  logic [30:0]      expiry_packet;
+  logic [15:0]      expiry_offset;
+  logic [15:0]      expiry_limit;
+  logic             expiry_wrap;
   logic [7:0]       source_valid;
   logic [7:0][47:0] source_data;
   logic [7:0]       source_taken;
@@ -233,6 +240,8 @@ module rem_slice (
     .packet_write        (packet_write),
     .packet_write_value  (packet_write_value),
     .packet_number       (packet_number),
+    .issued_packet       (issued_packet),
+    .issued_offset       (issued_offset),
     .slot_valid          (slot_valid),
     .slot_kind           (slot_kind),
     .slot_sop            (slot_sop),
@@ -465,6 +474,24 @@ module rem_slice (
     .report_taken (source_taken[7:4])
   );
 
+  // Register the issued position for the scrubbers once a slot has left the serializer.
+  // It reaches the banks one edge after the slot register, more than ten edges ahead of
+  // any hit of that byte, so a stored offset is never ahead of it.
+  rem_clock_gate u_expiry_gate (
+    .clk       (clk),
+    .enable    (slot_valid || !core_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (expiry_clk)
+  );
+
+  // An offset 40,001 to 65,535 bytes behind lies in (issued, issued + 25,535] modulo 65,536,
+  // and the carry marks a window that wraps
+  always_ff @(posedge expiry_clk) begin
+    expiry_packet <= issued_packet;
+    expiry_offset <= issued_offset;
+    {expiry_wrap, expiry_limit} <= {1'b0, issued_offset} + 17'd25535;
+  end
+
   // Counter banks
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     rem_counter_bank u_bank (
@@ -489,6 +516,10 @@ module rem_slice (
       .clear_write    (clear_write),
       .clear_index    (clear_index),
       .packet_counter (packet_number[30:0]),
+      .expiry_packet  (expiry_packet),
+      .expiry_offset  (expiry_offset),
+      .expiry_limit   (expiry_limit),
+      .expiry_wrap    (expiry_wrap),
       .result_valid   (source_valid[bank]),
       .result_data    (source_data[bank]),
       .result_taken   (source_taken[bank]),
