@@ -508,7 +508,7 @@ Cell configuration word
      - 
      - Reserved, read 0
 
-Bits 12:0 have no reset, so read them only after writing them. A write also
+Bits 15:14 and 12:0 have no reset, so read them only after writing them. A write also
 clears the cell's match state.
 
 Class vector

@@ -307,8 +307,8 @@ A cluster resolves one hit a cycle. A byte can produce more hits than that,
 so hits can wait in the slot, in the eject registers and in the hit queue, and
 two kinds of hit are dropped and counted in the cluster's status registers:
 
-* The third and every later hit of one byte in one cluster, in increasing
-  cell number, is dropped and counted in ``THIRD_HIT_DROPS``.
+* The third and every later hit of one byte in one cluster, in the order in
+  which the groups write them, is dropped and counted in ``THIRD_HIT_DROPS``.
 * A hit that arrives at a full hit queue is dropped and counted in
   ``QUEUE_DROPS``.
 
@@ -480,8 +480,8 @@ partition and holds it while slots are in flight, while a configuration
 access is pending, while any cluster's ``hit_busy`` is high, and while the
 core is in reset. Every gate enable is forced on while its domain's reset is
 asserted, so a synchronous reset reaches every register. The one exception is
-the gate of a cell's rule fields (character, class flag, quantifier, start
-and end), which opens on a write alone. Those fields have no reset and must
+the gate of a cell's rule fields (character, class flag, quantifier, start,
+end, suffix and hold), which opens on a write alone. Those fields have no reset and must
 survive a core reset, so forcing their gate on would overwrite them with
 whatever the configuration bus holds. The cell's enable bit, which the reset
 clears, is clocked by the group's state gate instead.
