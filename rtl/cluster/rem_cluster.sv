@@ -164,7 +164,7 @@ module rem_cluster #(
   // Copy the configuration bus once per column
   logic [COLUMNS-1:0]       column_cell_q;
   logic [COLUMNS-1:0][8:0]  column_index_q;
-  logic [COLUMNS-1:0][13:0] column_data_q;
+  logic [COLUMNS-1:0][15:0] column_data_q;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_config_copy
     logic copy_clk;
@@ -186,7 +186,7 @@ module rem_cluster #(
 
     always_ff @(posedge copy_clk) begin
       column_index_q[c] <= config_address_q[8:0];
-      column_data_q[c] <= config_wdata_q[13:0];
+      column_data_q[c] <= config_wdata_q[15:0];
     end
   end
 

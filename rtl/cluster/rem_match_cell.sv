@@ -6,7 +6,7 @@ module rem_match_cell (
   input  logic        reset,
   input  logic        scan_en,
   input  logic        write,
-  input  logic [13:0] write_data,
+  input  logic [15:0] write_data,
   input  logic        is_byte,
   input  logic        sop,
   input  logic [7:0]  data_byte,
@@ -17,11 +17,13 @@ module rem_match_cell (
   output logic        skip,
   output logic        start,
   output logic        last,
-  output logic [13:0] config_word
+  output logic [15:0] config_word
 );
 
   logic        config_clk;
   logic [12:0] config_q;
+  logic        suffix_q;
+  logic        hold_q;
   logic        enable_q;
   logic        state_q;
   logic        class_hit;
@@ -40,6 +42,8 @@ module rem_match_cell (
 
   always_ff @(posedge config_clk) begin
     config_q <= write_data[12:0];
+    suffix_q <= write_data[14];
+    hold_q <= write_data[15];
   end
 
   // Keep the enable bit on the state clock, which is open during reset
@@ -56,7 +60,7 @@ module rem_match_cell (
   assign skip = enable_q & (config_q[10] ^ config_q[9]);
   assign start = config_q[11];
   assign last = config_q[12];
-  assign config_word = {enable_q, config_q};
+  assign config_word = {hold_q, suffix_q, enable_q, config_q};
 
   // Match the byte or its class
   assign class_hit = class_vector[config_q[4:0]];

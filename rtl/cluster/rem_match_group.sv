@@ -29,7 +29,7 @@ module rem_match_group #(
   // Column copy of the configuration bus
   input  logic        config_cell,
   input  logic [8:0]  config_index,
-  input  logic [13:0] config_data,
+  input  logic [15:0] config_data,
 
   // Eject
   input  logic        take,
@@ -99,7 +99,7 @@ module rem_match_group #(
   logic [7:0]  skip;
   logic [7:0]  start;
   logic [7:0]  last;
-  logic [13:0] word [8];
+  logic [15:0] word [8];
   logic [7:0]  enabled;
   logic [11:0] state_ext;
   logic [7:0]  reach1;
@@ -107,7 +107,7 @@ module rem_match_group #(
   logic [7:0]  reach3;
   logic [11:0] skip_ext;
   logic [11:0] start_ext;
-  logic [13:0] read_word;
+  logic [15:0] read_word;
 
   // Hit insertion
   logic [7:0]  hit;
@@ -292,7 +292,7 @@ module rem_match_group #(
 
   // Return a cell word in the class field of a read slot
   always_comb begin
-    read_word = 14'd0;
+    read_word = 16'd0;
     for (int j = 0; j < 8; j++) begin
       if (group_read & (config_index[2:0] == 3'(j))) begin
         read_word = word[j];
@@ -305,7 +305,7 @@ module rem_match_group #(
   assign leave_kind = kind_q;
   assign leave_sop = sop_q;
   assign leave_byte = byte_q;
-  assign leave_class = class_q | {18'd0, read_word};
+  assign leave_class = class_q | {16'd0, read_word};
   assign leave_carry = state[7:4];
   assign leave_offset = offset_q;
 
