@@ -200,8 +200,10 @@ module rem_cluster #(
   logic [GROUPS:0][3:0]   slot_carry_p;
   logic [GROUPS:0][1:0]   slot_count_p;
   logic [GROUPS:0]        slot_hit0_valid_p;
+  logic [GROUPS:0]        slot_hit0_held_p;
   logic [GROUPS:0][7:0]   slot_hit0_p;
   logic [GROUPS:0]        slot_hit1_valid_p;
+  logic [GROUPS:0]        slot_hit1_held_p;
   logic [GROUPS:0][7:0]   slot_hit1_p;
   logic [GROUPS:0][15:0]  slot_offset_p;
 
@@ -230,8 +232,10 @@ module rem_cluster #(
   assign slot_carry_p[0] = 4'd0;
   assign slot_count_p[0] = 2'd0;
   assign slot_hit0_valid_p[0] = 1'b0;
+  assign slot_hit0_held_p[0] = 1'b0;
   assign slot_hit0_p[0] = 8'd0;
   assign slot_hit1_valid_p[0] = 1'b0;
+  assign slot_hit1_held_p[0] = 1'b0;
   assign slot_hit1_p[0] = 8'd0;
   assign slot_offset_p[0] = head_offset_q;
 
@@ -252,8 +256,10 @@ module rem_cluster #(
       .arrive_carry      (slot_carry_p[g]),
       .arrive_count      (slot_count_p[g]),
       .arrive_hit0_valid (slot_hit0_valid_p[g]),
+      .arrive_hit0_held  (slot_hit0_held_p[g]),
       .arrive_hit0       (slot_hit0_p[g]),
       .arrive_hit1_valid (slot_hit1_valid_p[g]),
+      .arrive_hit1_held  (slot_hit1_held_p[g]),
       .arrive_hit1       (slot_hit1_p[g]),
       .arrive_offset     (slot_offset_p[g]),
       .arrive_context    ((g == 0) ? head_context_q : group_context[(g == 0) ? 0 : g - 1]),
@@ -275,8 +281,10 @@ module rem_cluster #(
       .leave_carry       (slot_carry_p[g + 1]),
       .leave_count       (slot_count_p[g + 1]),
       .leave_hit0_valid  (slot_hit0_valid_p[g + 1]),
+      .leave_hit0_held   (slot_hit0_held_p[g + 1]),
       .leave_hit0        (slot_hit0_p[g + 1]),
       .leave_hit1_valid  (slot_hit1_valid_p[g + 1]),
+      .leave_hit1_held   (slot_hit1_held_p[g + 1]),
       .leave_hit1        (slot_hit1_p[g + 1]),
       .leave_offset      (slot_offset_p[g + 1]),
       .last_skip         (group_last_skip[g]),

@@ -17,6 +17,8 @@ module rem_match_cell (
   output logic        skip,
   output logic        start,
   output logic        last,
+  output logic        suffix,
+  output logic        hold,
   output logic [15:0] config_word
 );
 
@@ -61,6 +63,10 @@ module rem_match_cell (
   assign start = config_q[11];
   assign last = config_q[12];
   assign config_word = {hold_q, suffix_q, enable_q, config_q};
+
+  // Decode the end flags, a suffix overriding the hold
+  assign suffix = enable_q & config_q[12] & suffix_q;
+  assign hold = hold_q & ~suffix_q;
 
   // Match the byte or its class
   assign class_hit = class_vector[config_q[4:0]];

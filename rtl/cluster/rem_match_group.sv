@@ -16,8 +16,10 @@ module rem_match_group #(
   input  logic [3:0]  arrive_carry,
   input  logic [1:0]  arrive_count,
   input  logic        arrive_hit0_valid,
+  input  logic        arrive_hit0_held,
   input  logic [7:0]  arrive_hit0,
   input  logic        arrive_hit1_valid,
+  input  logic        arrive_hit1_held,
   input  logic [7:0]  arrive_hit1,
   input  logic [15:0] arrive_offset,
   input  logic [47:0] arrive_context,
@@ -47,8 +49,10 @@ module rem_match_group #(
   output logic [3:0]  leave_carry,
   output logic [1:0]  leave_count,
   output logic        leave_hit0_valid,
+  output logic        leave_hit0_held,
   output logic [7:0]  leave_hit0,
   output logic        leave_hit1_valid,
+  output logic        leave_hit1_held,
   output logic [7:0]  leave_hit1,
   output logic [15:0] leave_offset,
 
@@ -79,8 +83,10 @@ module rem_match_group #(
   logic [3:0]  carry_q;
   logic [1:0]  count_q;
   logic        hit0_valid_q;
+  logic        hit0_held_q;
   logic [7:0]  hit0_q;
   logic        hit1_valid_q;
+  logic        hit1_held_q;
   logic [7:0]  hit1_q;
   logic [15:0] offset_q;
 
@@ -99,6 +105,8 @@ module rem_match_group #(
   logic [7:0]  skip;
   logic [7:0]  start;
   logic [7:0]  last;
+  logic [7:0]  suffix;
+  logic [7:0]  hold;
   logic [15:0] word [8];
   logic [7:0]  enabled;
   logic [11:0] state_ext;
@@ -110,17 +118,30 @@ module rem_match_group #(
   logic [15:0] read_word;
 
   // Hit insertion
+  typedef struct packed {
+    logic       first_any;
+    logic [2:0] first_cell;
+    logic       second_any;
+    logic [2:0] second_cell;
+  } pick_t;
+
   logic [7:0]  hit;
-  logic [7:0]  below_any;
-  logic [7:0]  below_two;
-  logic [7:0]  first_onehot;
-  logic [7:0]  second_onehot;
+  pick_t       suffix_pick;
+  pick_t       other_pick;
   logic        first_any;
+  logic        first_suffix;
   logic [2:0]  first_cell;
+  logic        first_held;
   logic        second_any;
   logic [2:0]  second_cell;
+  logic        second_held;
+  logic        release_held;
+  logic        hit0_ready;
+  logic        hit1_ready;
   logic        hit0_kept;
   logic        hit1_kept;
+  logic        hit0_still_held;
+  logic        hit1_still_held;
 
   // Drop count
   logic [1:0]  count_before_q;
@@ -157,7 +178,9 @@ module rem_match_group #(
     byte_q <= arrive_byte;
     class_q <= arrive_class;
     carry_q <= arrive_carry;
+    hit0_held_q <= arrive_hit0_held;
     hit0_q <= arrive_hit0;
+    hit1_held_q <= arrive_hit1_held;
     hit1_q <= arrive_hit1;
     offset_q <= arrive_offset;
   end
@@ -228,6 +251,8 @@ module rem_match_group #(
       .skip         (skip[j]),
       .start        (start[j]),
       .last         (last[j]),
+      .suffix       (suffix[j]),
+      .hold         (hold[j]),
       .config_word  (word[j])
     );
   end
@@ -235,56 +260,101 @@ module rem_match_group #(
   assign last_skip = skip[7:4];
   assign last_start = start[7:4];
 
-  // Find the first two end cells that match
-  assign hit = next_state & last & {8{is_byte}};
+  // Find the first two set bits of a vector of end cells
+  function automatic pick_t first_two(input logic [7:0] cells);
+    logic [7:0] below_any;
+    logic [7:0] below_two;
+    pick_t      pick;
 
-  always_comb begin
     for (int j = 0; j < 8; j++) begin
       below_any[j] = 1'b0;
       below_two[j] = 1'b0;
       for (int a = 0; a < j; a++) begin
-        below_any[j] = below_any[j] | hit[a];
+        below_any[j] = below_any[j] | cells[a];
         for (int b = a + 1; b < j; b++) begin
-          below_two[j] = below_two[j] | (hit[a] & hit[b]);
+          below_two[j] = below_two[j] | (cells[a] & cells[b]);
         end
       end
     end
-  end
 
-  assign first_onehot = hit & ~below_any;
-  assign second_onehot = hit & below_any & ~below_two;
-  assign first_any = |hit;
-  assign second_any = |second_onehot;
-
-  // Encode the one-hot cells
-  always_comb begin
-    first_cell = 3'd0;
-    second_cell = 3'd0;
+    pick = '0;
+    pick.first_any = |cells;
     for (int j = 0; j < 8; j++) begin
-      first_cell = first_cell | ({3{first_onehot[j]}} & 3'(j));
-      second_cell = second_cell | ({3{second_onehot[j]}} & 3'(j));
+      pick.first_cell = pick.first_cell | ({3{cells[j] & ~below_any[j]}} & 3'(j));
+      pick.second_any = pick.second_any | (cells[j] & below_any[j] & ~below_two[j]);
+      pick.second_cell = pick.second_cell | ({3{cells[j] & below_any[j] & ~below_two[j]}} & 3'(j));
+    end
+    return pick;
+  endfunction
+
+  // Order the matching end cells, suffix ends first
+  assign hit = next_state & last & {8{is_byte}};
+  assign suffix_pick = first_two(hit & suffix);
+  assign other_pick = first_two(hit & ~suffix);
+
+  assign first_suffix = suffix_pick.first_any;
+  assign first_any = suffix_pick.first_any | other_pick.first_any;
+  assign first_cell = first_suffix ? suffix_pick.first_cell : other_pick.first_cell;
+  assign first_held = ~first_suffix & hold[other_pick.first_cell];
+
+  always_comb begin
+    if (suffix_pick.second_any) begin
+      second_any = 1'b1;
+      second_cell = suffix_pick.second_cell;
+      second_held = 1'b0;
+    end else if (suffix_pick.first_any) begin
+      second_any = other_pick.first_any;
+      second_cell = other_pick.first_cell;
+      second_held = hold[other_pick.first_cell];
+    end else begin
+      second_any = other_pick.second_any;
+      second_cell = other_pick.second_cell;
+      second_held = hold[other_pick.second_cell];
     end
   end
 
-  // Remove the field taken by the eject, oldest field first
-  assign hit0_kept = hit0_valid_q & ~take;
-  assign hit1_kept = hit1_valid_q & ~(take & ~hit0_valid_q);
+  // Remove the field taken by the eject, the first one not held
+  assign hit0_ready = hit0_valid_q & ~hit0_held_q;
+  assign hit1_ready = hit1_valid_q & ~hit1_held_q;
+  assign hit0_kept = hit0_valid_q & ~(take & hit0_ready);
+  assign hit1_kept = hit1_valid_q & ~(take & ~hit0_ready);
 
-  // Write new hits into the fields in count order
+  // Release the held fields in a group that ends a suffix rule
+  assign release_held = |suffix;
+  assign hit0_still_held = hit0_held_q & ~release_held;
+  assign hit1_still_held = hit1_held_q & ~release_held;
+
+  // Write new hits into the unused fields. A suffix hit pushes an earlier hit
+  // that has not left into the second field. The push is decided on the valid
+  // register and not on the eject, to keep the eject off these multiplexers,
+  // and a field taken in this cycle moves with its valid bit cleared.
   always_comb begin
     leave_hit0_valid = hit0_kept;
+    leave_hit0_held = hit0_still_held;
     leave_hit0 = hit0_q;
     leave_hit1_valid = hit1_kept;
+    leave_hit1_held = hit1_still_held;
     leave_hit1 = hit1_q;
     leave_count = count_q;
     if (count_q == 2'd0) begin
       leave_hit0_valid = first_any;
+      leave_hit0_held = first_held;
       leave_hit0 = {HIT_BASE, first_cell};
       leave_hit1_valid = second_any;
+      leave_hit1_held = second_held;
       leave_hit1 = {HIT_BASE, second_cell};
       leave_count = {second_any, first_any & ~second_any};
+    end else if ((count_q == 2'd1) & first_suffix & hit0_valid_q) begin
+      leave_hit0_valid = 1'b1;
+      leave_hit0_held = 1'b0;
+      leave_hit0 = {HIT_BASE, first_cell};
+      leave_hit1_valid = hit0_kept;
+      leave_hit1_held = hit0_still_held;
+      leave_hit1 = hit0_q;
+      leave_count = 2'd2;
     end else if (count_q == 2'd1) begin
       leave_hit1_valid = first_any;
+      leave_hit1_held = first_held;
       leave_hit1 = {HIT_BASE, first_cell};
       leave_count = first_any ? 2'd2 : 2'd1;
     end
@@ -309,9 +379,9 @@ module rem_match_group #(
   assign leave_carry = state[7:4];
   assign leave_offset = offset_q;
 
-  // Eject the oldest field of the held slot
-  assign has_hit = hit0_valid_q | hit1_valid_q;
-  assign eject_hit = hit0_valid_q ? hit0_q : hit1_q;
+  // Offer the first field that is not held
+  assign has_hit = hit0_ready | hit1_ready;
+  assign eject_hit = hit0_ready ? hit0_q : hit1_q;
   assign eject_offset = offset_q;
 
   // Keep the count each byte arrived with
