@@ -215,6 +215,9 @@ module rem_cluster #(
   logic [GROUPS-1:0][3:0]  group_last_start;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [GROUPS-1:0]       group_has_hit;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [GROUPS-1:0]       group_kept_hit;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [GROUPS-1:0][7:0]  group_hit;
   logic [GROUPS-1:0][15:0] group_offset;
   logic [GROUPS-1:0]       group_take;
@@ -270,6 +273,7 @@ module rem_cluster #(
       .config_data       (column_data_q[COLUMN]),
       .take              (group_take[g]),
       .has_hit           (group_has_hit[g]),
+      .kept_hit          (group_kept_hit[g]),
       .eject_hit         (group_hit[g]),
       .eject_offset      (group_offset[g]),
       .packet_context    (group_context[g]),
@@ -519,7 +523,7 @@ module rem_cluster #(
               | queue_busy
               | action_busy
               | config_busy;
-      hiwater_q <= (|group_has_hit[GROUPS - 1:GROUPS - 8]) | tail_holds_hit | queue_above_mark;
+      hiwater_q <= (|group_kept_hit[GROUPS - 1:GROUPS - 8]) | queue_above_mark;
     end
   end
 

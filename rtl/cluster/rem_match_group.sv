@@ -36,6 +36,7 @@ module rem_match_group #(
   // Eject
   input  logic        take,
   output logic        has_hit,
+  output logic        kept_hit,
   output logic [7:0]  eject_hit,
   output logic [15:0] eject_offset,
   output logic [47:0] packet_context,
@@ -409,6 +410,7 @@ module rem_match_group #(
   end
 
   assign drop_count = drop_q;
+  assign kept_hit = hit0_kept | hit1_kept;
   assign holds_byte = is_byte;
   assign busy = valid_q | (drop_q != 4'd0);
 
