@@ -164,7 +164,7 @@ module rem_cluster #(
   // Copy the configuration bus once per column
   logic [COLUMNS-1:0]       column_cell_q;
   logic [COLUMNS-1:0][8:0]  column_index_q;
-  logic [COLUMNS-1:0][13:0] column_data_q;
+  logic [COLUMNS-1:0][15:0] column_data_q;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_config_copy
     logic copy_clk;
@@ -186,7 +186,7 @@ module rem_cluster #(
 
     always_ff @(posedge copy_clk) begin
       column_index_q[c] <= config_address_q[8:0];
-      column_data_q[c] <= config_wdata_q[13:0];
+      column_data_q[c] <= config_wdata_q[15:0];
     end
   end
 
@@ -200,8 +200,10 @@ module rem_cluster #(
   logic [GROUPS:0][3:0]   slot_carry_p;
   logic [GROUPS:0][1:0]   slot_count_p;
   logic [GROUPS:0]        slot_hit0_valid_p;
+  logic [GROUPS:0]        slot_hit0_held_p;
   logic [GROUPS:0][7:0]   slot_hit0_p;
   logic [GROUPS:0]        slot_hit1_valid_p;
+  logic [GROUPS:0]        slot_hit1_held_p;
   logic [GROUPS:0][7:0]   slot_hit1_p;
   logic [GROUPS:0][15:0]  slot_offset_p;
 
@@ -213,6 +215,9 @@ module rem_cluster #(
   logic [GROUPS-1:0][3:0]  group_last_start;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [GROUPS-1:0]       group_has_hit;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [GROUPS-1:0]       group_kept_hit;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [GROUPS-1:0][7:0]  group_hit;
   logic [GROUPS-1:0][15:0] group_offset;
   logic [GROUPS-1:0]       group_take;
@@ -230,8 +235,10 @@ module rem_cluster #(
   assign slot_carry_p[0] = 4'd0;
   assign slot_count_p[0] = 2'd0;
   assign slot_hit0_valid_p[0] = 1'b0;
+  assign slot_hit0_held_p[0] = 1'b0;
   assign slot_hit0_p[0] = 8'd0;
   assign slot_hit1_valid_p[0] = 1'b0;
+  assign slot_hit1_held_p[0] = 1'b0;
   assign slot_hit1_p[0] = 8'd0;
   assign slot_offset_p[0] = head_offset_q;
 
@@ -252,8 +259,10 @@ module rem_cluster #(
       .arrive_carry      (slot_carry_p[g]),
       .arrive_count      (slot_count_p[g]),
       .arrive_hit0_valid (slot_hit0_valid_p[g]),
+      .arrive_hit0_held  (slot_hit0_held_p[g]),
       .arrive_hit0       (slot_hit0_p[g]),
       .arrive_hit1_valid (slot_hit1_valid_p[g]),
+      .arrive_hit1_held  (slot_hit1_held_p[g]),
       .arrive_hit1       (slot_hit1_p[g]),
       .arrive_offset     (slot_offset_p[g]),
       .arrive_context    ((g == 0) ? head_context_q : group_context[(g == 0) ? 0 : g - 1]),
@@ -264,6 +273,7 @@ module rem_cluster #(
       .config_data       (column_data_q[COLUMN]),
       .take              (group_take[g]),
       .has_hit           (group_has_hit[g]),
+      .kept_hit          (group_kept_hit[g]),
       .eject_hit         (group_hit[g]),
       .eject_offset      (group_offset[g]),
       .packet_context    (group_context[g]),
@@ -275,8 +285,10 @@ module rem_cluster #(
       .leave_carry       (slot_carry_p[g + 1]),
       .leave_count       (slot_count_p[g + 1]),
       .leave_hit0_valid  (slot_hit0_valid_p[g + 1]),
+      .leave_hit0_held   (slot_hit0_held_p[g + 1]),
       .leave_hit0        (slot_hit0_p[g + 1]),
       .leave_hit1_valid  (slot_hit1_valid_p[g + 1]),
+      .leave_hit1_held   (slot_hit1_held_p[g + 1]),
       .leave_hit1        (slot_hit1_p[g + 1]),
       .leave_offset      (slot_offset_p[g + 1]),
       .last_skip         (group_last_skip[g]),
@@ -511,7 +523,7 @@ module rem_cluster #(
               | queue_busy
               | action_busy
               | config_busy;
-      hiwater_q <= (|group_has_hit[GROUPS - 1:GROUPS - 8]) | tail_holds_hit | queue_above_mark;
+      hiwater_q <= (|group_kept_hit[GROUPS - 1:GROUPS - 8]) | queue_above_mark;
     end
   end
 
