@@ -1,5 +1,7 @@
 # Moray-REM reference model
 
+import math
+
 ID_VALUE = 0x52454D01
 
 ADDR_ID = 0x0000
@@ -35,6 +37,9 @@ CELL_CLASS = 1 << 8
 CELL_START = 1 << 11
 CELL_END = 1 << 12
 CELL_ENABLE = 1 << 13
+CELL_SUFFIX = 1 << 14
+CELL_HOLD = 1 << 15
+CELL_BITS = 0xFFFF
 
 CLUSTERS = 4
 BANKS = 4
@@ -50,6 +55,12 @@ PACKET_MODULO = 1 << 32
 ENTRY_PACKET_MODULO = 1 << 31
 STALE_DISTANCE = 1 << 30
 BOUND_LIMIT = 1 << 15
+EXPIRY_DISTANCE = 40000
+
+# Bytes that the ingress can issue beyond a byte before its request reaches the bank. The
+# figure covers the array, the queues and the throttle with report_ready high; under report
+# back-pressure a request can wait without limit, so long packets are then refused.
+REQUEST_LEAD = 1024
 
 # Backlog limits of the queue-pressure estimate
 CLUSTER_BACKLOG_LIMIT = 6
@@ -81,7 +92,8 @@ def bounds_address(bank, entry):
     return BOUNDS_BASE + 0x200 * bank + 4 * entry
 
 
-def cell_word(char, is_class=False, quant=QUANT_ONE, start=False, end=False, enable=True):
+def cell_word(char, is_class=False, quant=QUANT_ONE, start=False, end=False, enable=True, suffix=False,
+              hold=False):
     word = char & 0xFF
     if is_class:
         word = (char & 0x1F) | CELL_CLASS
@@ -92,6 +104,10 @@ def cell_word(char, is_class=False, quant=QUANT_ONE, start=False, end=False, ena
         word |= CELL_END
     if enable:
         word |= CELL_ENABLE
+    if suffix:
+        word |= CELL_SUFFIX
+    if hold:
+        word |= CELL_HOLD
     return word
 
 
@@ -125,7 +141,9 @@ class Cluster:
         self.third_hit_drops = 0
         self.queue_drops = 0
         self.check_errors = 0
+        self.hits = 0
         self._masks = None
+        self._order = {}
         self._match_cache = {}
 
     def reset(self):
@@ -143,7 +161,7 @@ class Cluster:
         self._match_cache = {}
 
     def write_cell(self, cell, data):
-        self.words[cell] = data & 0x3FFF
+        self.words[cell] = data & CELL_BITS
         self.state &= ~(1 << cell)
         self._invalidate()
 
@@ -168,6 +186,7 @@ class Cluster:
             if quant in (QUANT_STAR, QUANT_PLUS):
                 loop |= bit
         self._masks = (enable, start, end, skip, loop)
+        self._order = self._write_order(end)
 
     def _match(self, value):
         mask = self._match_cache.get(value)
@@ -188,6 +207,31 @@ class Cluster:
                 mask |= 1 << i
         self._match_cache[value] = mask
         return mask
+
+    def _write_order(self, end):
+        # Rank the end cells as the array writes their hits: group by group, suffix cells first
+        suffix_groups = sorted({i // 8 for i in range(self.cells)
+                                if (end >> i) & 1 and self.words[i] & CELL_SUFFIX})
+        order = {}
+        for i in range(self.cells):
+            if not (end >> i) & 1:
+                continue
+            word = self.words[i]
+            suffix = bool(word & CELL_SUFFIX)
+            group = i // 8
+            leave = group
+            if word & CELL_HOLD and not suffix:
+                later = [g for g in suffix_groups if g > group]
+                leave = later[0] if later else self.groups
+            order[i] = ((group, not suffix, i), (leave, not suffix, i))
+        return order
+
+    def order(self, cells):
+        """Keep the first two hits that the array writes, and list them in the order they leave."""
+        written = sorted(cells, key=lambda i: self._order[i][0])
+        kept = written[:HIT_FIELDS]
+        dropped = len(written) - len(kept)
+        return sorted(kept, key=lambda i: self._order[i][1]), dropped
 
     def step(self, value, sop):
         if self._masks is None:
@@ -213,13 +257,18 @@ class Cluster:
         return cells
 
 
+INVALID = (False, 0, 0, 0)
+
+
 class PositionEntry:
+    """Every state the entry can be in, as (valid, packet, oldest, newest).
+
+    The offsets are positions in the packet without the 16-bit wrap. The scrubber's visits make
+    more than one state possible, and a request whose outcome differs between them is refused.
+    """
+
     def __init__(self):
-        self.valid = False
-        self.packet = 0
-        self.oldest = 0
-        self.newest = 0
-        self.stale_seen = False
+        self.states = {INVALID}
 
 
 class Bank:
@@ -255,6 +304,7 @@ class Slice:
         self._first_byte = True
         self._flow = 0
         self._packet = 0
+        self._position = 0
         self._offset = 0
 
     # Resets and idle time
@@ -279,22 +329,60 @@ class Slice:
         if cycles >= SCRUB_SWEEP + SCRUB_INTERVAL:
             for bank in self.banks:
                 for entry in bank.entries:
-                    if entry.valid and self._is_stale(entry):
-                        entry.valid = False
-                    entry.stale_seen = False
+                    entry.states = {self._swept(state) for state in entry.states}
 
     def set_ready_duty(self, duty):
-        self.ready_duty = max(1, duty)
+        """Report port ready one cycle in every duty cycles; a negative duty holds it low."""
+        self.ready_duty = math.inf if duty < 0 else max(1, duty)
 
-    def _is_stale(self, entry):
-        distance = (self.packet_counter - entry.packet) % ENTRY_PACKET_MODULO
-        return distance >= STALE_DISTANCE
+    def _stale(self, packet):
+        return (self.packet_counter - packet) % ENTRY_PACKET_MODULO >= STALE_DISTANCE
+
+    def _current(self, packet):
+        return packet == self._packet % ENTRY_PACKET_MODULO
+
+    def _swept(self, state):
+        # The state after a full sweep with no request in flight
+        valid, packet, oldest, newest = state
+        if not valid or self._stale(packet):
+            return INVALID
+        if self._current(packet):
+            if self._position - newest > EXPIRY_DISTANCE:
+                return INVALID
+            if self._position - oldest > EXPIRY_DISTANCE:
+                return (True, packet, newest, newest)
+        return state
 
     def _note_counter_change(self):
+        # A stale entry stays valid until the scrubber reaches it, anywhere in a sweep
         for bank in self.banks:
             for entry in bank.entries:
-                if entry.valid and self._is_stale(entry):
-                    entry.stale_seen = True
+                if any(valid and self._stale(packet) for valid, packet, _, _ in entry.states):
+                    entry.states.add(INVALID)
+
+    def _expiry(self, stored):
+        """Whether the scrubber can have expired a stored offset by now, and whether it must have."""
+        behind = self._position - stored
+        return (behind + REQUEST_LEAD > EXPIRY_DISTANCE,
+                behind > EXPIRY_DISTANCE + SCRUB_SWEEP + SCRUB_INTERVAL)
+
+    def _visit(self, entry):
+        # Add the states that scrubber visits before this request can have left
+        states = set()
+        for state in entry.states:
+            valid, packet, oldest, newest = state
+            if not valid or not self._current(packet):
+                states.add(state)
+                continue
+            oldest_can, oldest_must = self._expiry(oldest)
+            newest_can, newest_must = self._expiry(newest)
+            if not oldest_must:
+                states.add(state)
+            if oldest_can and not newest_must:
+                states.add((True, packet, newest, newest))
+            if newest_can:
+                states.add(INVALID)
+        entry.states = states
 
     # APB register map
 
@@ -418,18 +506,24 @@ class Slice:
         if sop:
             self._first_byte = False
             self._packet = self.packet_counter
-            self._offset = 0
+            self._position = 0
             self.packet_counter = (self.packet_counter + 1) % PACKET_MODULO
             self._note_counter_change()
         else:
-            self._offset = (self._offset + 1) % OFFSET_MODULO
+            self._position += 1
+        self._offset = self._position % OFFSET_MODULO
         self.byte_count += 1
+        if self.ready_duty != 1 and self._position + REQUEST_LEAD > EXPIRY_DISTANCE:
+            raise ModelError("a long packet under report back-pressure: requests can reach the bank after "
+                             "the scrubber has expired their prefix")
 
         bank_requests = [0] * BANKS
         report_count = 0
         for cluster in self.clusters:
-            hits = self._fields(cluster, cluster.step(value, sop))
+            hits, dropped = cluster.order(cluster.step(value, sop))
+            cluster.third_hit_drops = min(0xFFFF, cluster.third_hit_drops + dropped)
             self.hit_count += len(hits)
+            cluster.hits += len(hits)
             self.cluster_backlog[cluster.index] += len(hits)
             for cell in hits:
                 outcome = self._action(cluster, cell)
@@ -440,13 +534,6 @@ class Slice:
                     if outcome[1]:
                         report_count += 1
         self._account(bank_requests, report_count)
-
-    def _fields(self, cluster, hits):
-        # Keep the two lowest-numbered end cells, wherever they lie in the array
-        if len(hits) <= HIT_FIELDS:
-            return hits
-        cluster.third_hit_drops = min(0xFFFF, cluster.third_hit_drops + len(hits) - HIT_FIELDS)
-        return hits[:HIT_FIELDS]
 
     def _action(self, cluster, cell):
         index = cell % ACTION_ENTRIES
@@ -471,17 +558,21 @@ class Slice:
 
     def _prefix(self, counter):
         entry = self.banks[counter >> 7].entries[counter & 0x7F]
+        self._visit(entry)
         packet = self._packet % ENTRY_PACKET_MODULO
-        if entry.valid and entry.packet == packet:
-            if entry.stale_seen:
-                raise ModelError(f"counter {counter}: the scrubber may or may not have invalidated this entry")
-            entry.newest = self._offset
-        else:
-            entry.valid = True
-            entry.packet = packet
-            entry.oldest = self._offset
-            entry.newest = self._offset
-            entry.stale_seen = False
+        states = set()
+        for valid, stored, oldest, _ in entry.states:
+            if valid and stored == packet:
+                states.add((True, packet, oldest, self._position))
+            else:
+                states.add((True, packet, self._position, self._position))
+        entry.states = states
+
+    def _pairs(self, state, low, high):
+        valid, packet, oldest, newest = state
+        if not valid or not self._current(packet):
+            return False
+        return any(low <= (self._position - start) % OFFSET_MODULO <= high for start in (oldest, newest))
 
     def _suffix(self, counter, rule):
         bank = self.banks[counter >> 7]
@@ -489,16 +580,13 @@ class Slice:
         bounds = bank.bounds[counter & 0x7F]
         if bounds is None:
             raise ModelError(f"counter {counter}: bounds entry was never written")
-        if not entry.valid or entry.packet != self._packet % ENTRY_PACKET_MODULO:
-            return False
-        if entry.stale_seen:
-            raise ModelError(f"counter {counter}: the scrubber may or may not have invalidated this entry")
-        low, high = bounds
-        for start in (entry.oldest, entry.newest):
-            distance = (self._offset - start) % OFFSET_MODULO
-            if low <= distance <= high:
-                self.reports.append((self._flow, rule, self._offset))
-                return True
+        self._visit(entry)
+        outcomes = {self._pairs(state, *bounds) for state in entry.states}
+        if len(outcomes) > 1:
+            raise ModelError(f"counter {counter}: the outcome depends on when the scrubber visits the entry")
+        if outcomes.pop():
+            self.reports.append((self._flow, rule, self._offset))
+            return True
         return False
 
     # Queue-pressure estimate

@@ -193,14 +193,14 @@ class RuleSet:
         self.next_counter = 0
 
     def add(self, pattern, rule, cluster=None, cell=None, counter=None, action=rm.ACTION_REPORT):
-        """Place a rule; PREFIX.{m,n}SUFFIX becomes a suffix rule and a prefix rule on one counter."""
+        """Place a rule; PREFIX.{m,n}SUFFIX becomes a prefix rule and a suffix rule on one counter."""
         if cluster is None:
             cluster = min(range(rm.CLUSTERS), key=lambda c: (self.clusters[c].next_free, c))
         plan = self.clusters[cluster]
         bounded = split_bounded(pattern)
         if bounded is None:
             atoms = parse(pattern)
-            start = self._find(plan, cell, [atoms], lambda s: True)
+            start = self._find(plan, cell, len(atoms))
             placement = self._place(plan, pattern, rule, start, atoms, action, 0)
             return [placement]
 
@@ -220,16 +220,15 @@ class RuleSet:
         if counter in self.bounds:
             raise RuleError(f"counter {counter} already in use")
 
-        # Keep every end cell in one group, the suffix end first
-        def one_group(start):
-            suffix_end = start + len(suffix) - 1
-            prefix_last = suffix_end + len(prefix)
-            return suffix_end // 8 == prefix_last // 8
-
-        start = self._find(plan, cell, [suffix, prefix], one_group)
+        # Place the prefix and the suffix back to back. The groups between a held prefix end and
+        # the suffix end then hold only this rule's own suffix cells, so no other suffix can
+        # release the held hits early.
+        start = self._find(plan, cell, len(prefix) + len(suffix))
+        suffix_group = (start + len(prefix) + len(suffix) - 1) // 8
         self.bounds[counter] = (minimum, maximum)
-        first = self._place(plan, suffix_text, rule, start, suffix, rm.ACTION_SUFFIX, counter, pattern)
-        second = self._place(plan, prefix_text, rule, start + len(suffix), prefix, rm.ACTION_PREFIX, counter,
+        first = self._place(plan, prefix_text, rule, start, prefix, rm.ACTION_PREFIX, counter, pattern,
+                            hold_before=suffix_group)
+        second = self._place(plan, suffix_text, rule, start + len(prefix), suffix, rm.ACTION_SUFFIX, counter,
                              pattern)
         return [first, second]
 
@@ -245,20 +244,18 @@ class RuleSet:
             if counter not in self.bounds:
                 return counter
 
-    def _find(self, plan, cell, pieces, accept):
-        length = sum(len(piece) for piece in pieces)
+    def _find(self, plan, cell, length):
         candidates = [cell] if cell is not None else range(plan.next_free, self.cells)
         for start in candidates:
             if start + length > self.cells:
                 break
-            if any(plan.used(i) for i in range(start, start + length)):
-                continue
-            if accept(start):
+            if not any(plan.used(i) for i in range(start, start + length)):
                 return start
         where = f"at cell {cell}" if cell is not None else "anywhere"
         raise RuleError(f"cluster {plan.index}: no room for a {length}-cell rule {where}")
 
-    def _place(self, plan, text, rule, start, atoms, action, counter, pattern=None):
+    def _place(self, plan, text, rule, start, atoms, action, counter, pattern=None, hold_before=0):
+        """Write a rule's cells; end cells in a group before hold_before get the hold flag."""
         first_end = end_offset(atoms)
         end_cells = [start + k for k in range(first_end, len(atoms))]
         for end in end_cells:
@@ -270,8 +267,11 @@ class RuleSet:
                 char = plan.class_index(atom.values)
             else:
                 (char,) = atom.values
-            plan.words[start + k] = rm.cell_word(char, atom.is_class, atom.quant,
-                                                 start=(k == 0), end=(k >= first_end))
+            cell = start + k
+            end = k >= first_end
+            plan.words[cell] = rm.cell_word(char, atom.is_class, atom.quant, start=(k == 0), end=end,
+                                            suffix=end and action == rm.ACTION_SUFFIX,
+                                            hold=end and cell // 8 < hold_before)
         for end in end_cells:
             plan.actions[end % rm.ACTION_ENTRIES] = (rule, counter, action)
         plan.next_free = max(plan.next_free, start + len(atoms))

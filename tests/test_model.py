@@ -156,10 +156,12 @@ class Counters(unittest.TestCase):
 
     def test_bounds_stored_as_distances(self):
         rule_set = rules.RuleSet()
-        suffix, prefix = rule_set.add("ab.{3,10}cd", 1, cluster=0)
+        prefix, suffix = rule_set.add("ab.{3,10}cd", 1, cluster=0)
         self.assertEqual(rule_set.bounds[suffix.counter], (5, 12))
-        self.assertEqual(suffix.end_cells[0] // 8, prefix.end_cells[-1] // 8)
-        self.assertLess(suffix.end_cells[0], prefix.end_cells[0])
+        self.assertEqual((prefix.first_cell, suffix.first_cell), (0, 2))
+        words = rule_set.clusters[0].words
+        self.assertTrue(words[3] & rm.CELL_SUFFIX)
+        self.assertFalse(words[1] & (rm.CELL_SUFFIX | rm.CELL_HOLD))
 
     def test_offset_wrap(self):
         model, ids = load(["ab.{0,8}cd"])
@@ -195,7 +197,7 @@ class Counters(unittest.TestCase):
         model.idle(100)
         send(model, "x")
         with self.assertRaises(rm.ModelError):
-            send(model, "cd")
+            send(model, "xxcd")
 
     def test_against_python_regex(self):
         rng = random.Random(5)
@@ -229,6 +231,107 @@ class Counters(unittest.TestCase):
         model.apb_write(rm.ADDR_CONTROL, rm.CONTROL_CLEAR)
         send(model, "cd")
         self.assertEqual(model.reports, [])
+
+
+class Placement(unittest.TestCase):
+    def test_long_prefix_and_suffix_are_held(self):
+        rule_set = rules.RuleSet()
+        prefix, suffix = rule_set.add("administrator.{10,50}password=", 1, cluster=0)
+        words = rule_set.clusters[0].words
+        self.assertEqual((prefix.end_cells, suffix.end_cells), ([12], [21]))
+        self.assertEqual(rule_set.bounds[suffix.counter], (19, 59))
+        self.assertTrue(words[12] & rm.CELL_HOLD)
+        self.assertEqual(words[21] & (rm.CELL_SUFFIX | rm.CELL_HOLD), rm.CELL_SUFFIX)
+
+    def test_long_bounded_rule_at_its_bounds(self):
+        pattern = "administrator.{10,50}password="
+        model, ids = load([pattern, "pass"], placement={pattern: (0, 48), "pass": (0, 80)})
+        expected = []
+        for flow, gap in enumerate((9, 10, 50, 51), start=1):
+            payload = b"administrator" + b"p" * gap + b"password="
+            send(model, payload, flow=flow)
+            if regex_ends(pattern, payload):
+                expected.append((flow, ids[pattern], len(payload) - 1))
+        self.assertEqual(len(expected), 2)
+        self.assertEqual(sorted(r for r in model.reports if r[1] == ids[pattern]), expected)
+
+    def test_suffix_flag_orders_one_byte(self):
+        # Prefix ends at 10, 15 and 20, suffix at 20: only the middle prefix is 5 back
+        payload = bytearray(b"x" * 21)
+        payload[10] = payload[15] = ord("z")
+        payload[20] = ord("q")
+        model, ids = load(["[qz].{4,4}q"], placement={"[qz].{4,4}q": (0, 40)})
+        send(model, bytes(payload))
+        self.assertEqual(offsets(model, ids["[qz].{4,4}q"]), [20])
+
+        # Without the flag the prefix cell, lower in the group, would go first
+        model, ids = load(["[qz].{4,4}q"], placement={"[qz].{4,4}q": (0, 40)})
+        word = model.clusters[0].words[41]
+        model.apb_write(rm.cell_address(0, 41), word & ~rm.CELL_SUFFIX)
+        send(model, bytes(payload))
+        self.assertEqual(offsets(model, ids["[qz].{4,4}q"]), [])
+
+    def test_held_prefix_leaves_after_its_suffix(self):
+        pattern = "session=[^;]*;.{4,30}language=en;"
+        payload = b"session=a;" + b"y" * 40 + b"session=b;" + b"session=xlanguage=en;"
+        self.assertEqual(regex_ends(pattern, payload), [80])
+        model, ids = load([pattern])
+        send(model, payload)
+        self.assertEqual(offsets(model, ids[pattern]), [80])
+
+        # Unheld, the prefix hit on byte 80 would reach the bank first
+        model, ids = load([pattern])
+        word = model.clusters[0].words[9]
+        self.assertTrue(word & rm.CELL_HOLD)
+        model.apb_write(rm.cell_address(0, 9), word & ~rm.CELL_HOLD)
+        send(model, payload)
+        self.assertEqual(offsets(model, ids[pattern]), [])
+
+    def test_third_hit_keeps_the_suffix(self):
+        model, ids = load(["k", "[kx].{0,3}k"], placement={"k": (0, 48), "[kx].{0,3}k": (0, 49)})
+        send(model, "xk")
+        assert_reports(model, [(1, ids["k"], 1), (1, ids["[kx].{0,3}k"], 1)])
+        self.assertEqual(model.apb_read(rm.status_address(0, rm.STATUS_THIRD_HIT_DROPS)), (1, False))
+
+
+class LongPackets(unittest.TestCase):
+    def test_prefix_expires_before_the_offset_wraps(self):
+        model, ids = load(["ab.{8,198}cd", "ef.{0,60}gh"])
+        payload = bytearray(b"x" * 70000)
+        payload[99:101] = b"ab"
+        payload[65655:65657] = b"cd"
+        payload[69899:69901] = b"ef"
+        payload[69949:69951] = b"gh"
+        self.assertIn((65656 - 100) % rm.OFFSET_MODULO, range(10, 201))
+        send(model, bytes(payload))
+        assert_reports(model, [(1, ids["ef.{0,60}gh"], 69950 % rm.OFFSET_MODULO)])
+
+    def expiry_payload(self):
+        # Prefix ends at 1, 40,501 and 40,521, suffix at 40,531, bounds 30 to 30
+        payload = bytearray(b"x" * 40532)
+        for end in (1, 40501, 40521):
+            payload[end - 1:end + 1] = b"ab"
+        payload[40530:40532] = b"cd"
+        return bytes(payload)
+
+    def test_expiry_timing_is_refused(self):
+        model, ids = load(["ab.{28,28}cd"])
+        with self.assertRaises(rm.ModelError):
+            send(model, self.expiry_payload())
+
+    def test_sweep_in_a_gap_settles_the_expiry(self):
+        model, ids = load(["ab.{28,28}cd"])
+        payload = self.expiry_payload()
+        send(model, payload[:40504], last=False)
+        model.idle(rm.SCRUB_SWEEP + rm.SCRUB_INTERVAL)
+        send(model, payload[40504:])
+        self.assertEqual(offsets(model, ids["ab.{28,28}cd"]), [40531 % rm.OFFSET_MODULO])
+
+    def test_back_pressure_in_a_long_packet_is_refused(self):
+        model, ids = load(["ab.{0,8}cd"])
+        model.set_ready_duty(-1)
+        with self.assertRaises(rm.ModelError):
+            send(model, b"x" * 40000)
 
 
 class Configuration(unittest.TestCase):
@@ -281,7 +384,7 @@ class Configuration(unittest.TestCase):
         model.apb_write(rm.bounds_address(3, 127), 0xFFFFFFFF)
         self.assertEqual(model.apb_read(rm.bounds_address(3, 127)), (0x7FFF7FFF, False))
         model.apb_write(rm.cell_address(1, 287), 0xFFFFDFFF)
-        self.assertEqual(model.apb_read(rm.cell_address(1, 287)), (0x1FFF, False))
+        self.assertEqual(model.apb_read(rm.cell_address(1, 287)), (0xDFFF, False))
 
     def test_shared_action_entry_rejected(self):
         rule_set = rules.RuleSet(288)
