@@ -39,6 +39,11 @@ CYCLES_DRAIN = 100
 SETTLE_CYCLES = 50
 DRAIN_TIMEOUT = 20000
 
+# Hits of one cluster while report_ready is held low. The 16-entry hit queue and the 8-entry
+# report FIFO alone hold 24, so none can be dropped whatever the top holds in between.
+HELD_HITS = 24
+READY_HELD = 0xFFFFFFFF
+
 
 def cells_per_cluster():
     if CLUSTER_RTL.exists():
@@ -158,6 +163,27 @@ class Case:
     def ready_pattern(self, duty):
         self.model.set_ready_duty(duty)
         self._word(OP_READY_PATTERN, duty)
+
+    def hold_reports(self):
+        self.model.set_ready_duty(-1)
+        self._word(OP_READY_PATTERN, READY_HELD, "report_ready held low")
+        self.held = ([cluster.hits for cluster in self.model.clusters],
+                     (self.model.peak_cluster_backlog, self.model.peak_bank_backlog, self.model.peak_report_backlog))
+
+    def release_reports(self):
+        """Let report_ready rise and drain; the hit bound stands in for the backlog estimate."""
+        hits, peaks = self.held
+        for cluster, before in zip(self.model.clusters, hits):
+            if cluster.hits - before > HELD_HITS:
+                raise rm.ModelError(f"{self.name}: {cluster.hits - before} hits in cluster {cluster.index} "
+                                    f"while report_ready is held, more than {HELD_HITS}")
+        self.ready_pattern(0)
+        model = self.model
+        model.cluster_backlog = [0.0] * rm.CLUSTERS
+        model.bank_backlog = [0.0] * rm.BANKS
+        model.report_backlog = 0.0
+        model.peak_cluster_backlog, model.peak_bank_backlog, model.peak_report_backlog = peaks
+        self.drain()
 
     def drain(self, timeout=DRAIN_TIMEOUT):
         self.idle(SETTLE_CYCLES)
@@ -382,6 +408,7 @@ def case_counters(cells):
         ("qr?.{2,3}s", 0x0308, 3, None),
         ("ab.{6,9}cd", 0x030A, 1, None),
         ("yz.{0,8}YZ", 0x0309, 0, None),
+        ("[qz].{4,4}q", 0x030B, 1, 40),
     ]:
         rule_set.add(pattern, rule, cluster=cluster, cell=cell)
         ids[pattern] = rule
@@ -411,6 +438,17 @@ def case_counters(cells):
     case.packet("ijxijxijkl", 0x0059)
     forbid(case, 0x0035, ids["ab.{6,9}cd"])
     forbid(case, 0x0059)
+
+    case.note("prefix cell 40 and suffix cell 41 end on one byte: prefix ends at 10, 15, 20, suffix at 20")
+    for flow, prefix_ends in ((0x0044, (10, 15)), (0x0045, (10, 16)), (0x0046, (15,))):
+        payload = bytearray(b"x" * 21)
+        for end in prefix_ends:
+            payload[end] = ord("z")
+        payload[20] = ord("q")
+        case.packet(bytes(payload), flow, keeps=[0x5A, 0xFF, 0x81] if flow == 0x0044 else None)
+    require(case, (0x0044, ids["[qz].{4,4}q"], 20))
+    forbid(case, 0x0045)
+    require(case, (0x0046, ids["[qz].{4,4}q"], 20))
 
     case.note("prefix with two end cells, bounds inclusive")
     case.packet("qrxxs", 0x0036)
@@ -456,26 +494,134 @@ def case_counters(cells):
     return case
 
 
-# Offset wrap in a long packet
+# Bounded rules placed with the hold flag
+
+def filler(length, text="word ord= xy "):
+    return (text * (length // len(text) + 1))[:length]
+
+
+def case_placement(cells):
+    case = Case("placement", "bounded rules whose prefix and suffix are both longer than a group, the prefix "
+                "held to its suffix's group", cells)
+    rule_set = rules.RuleSet(cells)
+    long_rule = "administrator.{10,50}password="
+    same_byte = "name=admin;.{4,30}username=admin;"
+    rule_set.add(long_rule, 0x0A01, cluster=0, cell=48)
+    rule_set.add("ord=", 0x0A04, cluster=0, cell=72)
+    rule_set.add(same_byte, 0x0A03, cluster=1, cell=100)
+    words = rule_set.clusters[0].words
+    if not (words[60] & rm.CELL_HOLD and words[69] & rm.CELL_SUFFIX and 60 // 64 != 69 // 64):
+        raise AssertionError("the long rule must be held across the first column boundary")
+
+    # Distances 18 and 60 are just outside the bounds of 19 to 59
+    long = []
+    for flow, gap in ((0x0A10, 9), (0x0A11, 10), (0x0A12, 50), (0x0A13, 51)):
+        long.append(("administrator" + filler(gap) + "password=", flow))
+    long.append(("administrator" + filler(5) + "administrator" + filler(45) + "password=", 0x0A14))
+    long.append(("administrator" + filler(30) + "administratorpassword=", 0x0A15))
+
+    # The prefix also ends on the suffix's last byte, and only the middle prefix can be in range
+    session = []
+    for flow, gap in ((0x0A30, 10), (0x0A31, 31), (0x0A32, 4), (0x0A33, 3)):
+        session.append(("name=admin;" + "y" * 40 + "name=admin;" + filler(gap) + "username=admin;", flow))
+
+    case.note("configuration")
+    case.load(rule_set, alphabet_of())
+
+    case.note("13-cell prefix held from group 7 to the 9-cell suffix in group 8")
+    for number, (payload, flow) in enumerate(long):
+        case.packet(payload, flow, keeps=None if number % 2 else [0xF7, 0x3F])
+    for payload, flow in long:
+        if flow in (0x0A10, 0x0A13):
+            forbid(case, flow, 0x0A01)
+        else:
+            require(case, (flow, 0x0A01, len(payload) - 1))
+
+    case.note("prefix and suffix in two packets, then a pair split by idle gaps")
+    case.packet("xxadministrator", 0x0A16)
+    case.packet("password=", 0x0A17)
+    forbid(case, 0x0A17, 0x0A01)
+    case.packet("administrator" + filler(20) + "password=", 0x0A18, gaps={0: 30, 2: 15, 3: 9})
+    require(case, (0x0A18, 0x0A01, 41))
+
+    case.note("11-cell prefix ending on the last byte of its 15-cell suffix, two groups before it")
+    for payload, flow in session:
+        case.packet(payload, flow)
+        if flow in (0x0A31, 0x0A33):
+            forbid(case, flow, 0x0A03)
+        else:
+            require(case, (flow, 0x0A03, len(payload) - 1))
+    case.drain()
+
+    case.note("flags read back")
+    for cluster, cell in ((0, 60), (0, 69), (1, 110), (1, 125)):
+        case.read(rm.cell_address(cluster, cell))
+    return case
+
+
+# Hit-ready back-pressure
+
+def case_hit_ready(cells):
+    case = Case("hit_ready", "suffix and report hits while report_ready is held low fill the top's input and "
+                "report queues", cells)
+    rule_set = rules.RuleSet(cells)
+    rule_set.add("P.{0,60}S", 0x0B01, cluster=1, cell=24, counter=(2 << 7) | 3)
+    rule_set.add("R", 0x0B02, cluster=1, cell=30)
+    rule_set.add("M.{0,60}N", 0x0B03, cluster=2, cell=60, counter=(2 << 7) | 4)
+    case.note("configuration")
+    case.load(rule_set, alphabet_of("PSRMNx"))
+
+    case.note("one cluster: 17 suffix matches and 6 reports behind a held report port")
+    case.hold_reports()
+    burst = "P" + "SSSR" * 5 + "SSR"
+    case.packet(burst, 0x0B10)
+    case.idle(400)
+    case.release_reports()
+    case.expect_count(rm.status_address(1, rm.STATUS_QUEUE_DROPS))
+
+    case.note("two clusters on one bank behind a held report port")
+    case.hold_reports()
+    case.packet("PM" + "SN" * 10 + "RxR", 0x0B11)
+    case.idle(400)
+    case.release_reports()
+    for cluster in (1, 2):
+        case.expect_count(rm.status_address(cluster, rm.STATUS_QUEUE_DROPS))
+    if len([line for line in case.lines if line.startswith("06")]) != 23 + 22:
+        raise AssertionError(f"{case.name}: every burst hit must report")
+    return case
+
+
+# Offsets in a long packet
 
 def case_offset_wrap(cells):
-    case = Case("offset_wrap", "a prefix and suffix pair across the 16-bit offset wrap in a 64 KiB packet", cells)
+    case = Case("offset_wrap", "a 70,000-byte packet: a prefix that expires before the offset wrap, pairs across "
+                "and after the wrap", cells)
     rule_set = rules.RuleSet(cells)
-    rule_set.add("ab.{0,8}cd", 0x0401, cluster=0)
+    rule_set.add("ab.{8,198}cd", 0x0401, cluster=0)
     rule_set.add("y", 0x0402, cluster=0)
+    rule_set.add("ef.{0,8}gh", 0x0403, cluster=1)
     case.note("configuration")
-    case.load(rule_set, alphabet_of("abcdxy"))
+    case.load(rule_set, alphabet_of("abcdefghxy"))
 
+    # Place each part by the offset of its last byte
     wrap = rm.OFFSET_MODULO
-    payload = bytearray(b"x" * (wrap + 6))
-    payload[10] = ord("y")
-    payload[wrap - 3:wrap - 1] = b"ab"
-    payload[wrap:wrap + 2] = b"cd"
-    payload[wrap + 4] = ord("y")
-    case.note(f"packet of {len(payload)} bytes, prefix ends at {wrap - 2}, suffix at {wrap + 1}")
+    payload = bytearray(b"x" * 70000)
+    parts = [(10, "y"), (100, "ab"), (wrap - 2, "ef"), (wrap + 1, "gh"), (wrap + 4, "y"), (wrap + 120, "cd"),
+             (69900, "ab"), (69950, "cd")]
+    for end, text in parts:
+        payload[end - len(text) + 1:end + 1] = text.encode()
+    case.note("prefix ab ends at 100 only, and cd at 65,656 is 20 back modulo 65,536: no report")
+    case.note("ef ends at 65,534 and gh at 65,537: reported at offset 1")
+    case.note("ab ends at 69,900 and cd at 69,950: reported at offset 4,414")
     case.packet(bytes(payload), 0x0041, junk=b"abcdabcd")
     case.packet("y", 0x0042)
-    require(case, (0x0041, 0x0401, 1))
+    if (wrap + 120 - 100) % wrap not in range(10, 201):
+        raise AssertionError("the expired prefix would not pair modulo 65,536")
+    forbid_report = (0x0041, 0x0401, (wrap + 120) % wrap)
+    if forbid_report in case.pending:
+        raise AssertionError(f"{case.name}: the model pairs the expired prefix")
+    require(case, (0x0041, 0x0401, 69950 % wrap))
+    require(case, (0x0041, 0x0403, 1))
     require(case, (0x0041, 0x0402, 4))
     require(case, (0x0041, 0x0402, 10))
     require(case, (0x0042, 0x0402, 0))
@@ -496,6 +642,7 @@ def case_config(cells):
     rule_set.add("k9", 0x0506, cluster=2, cell=30)
     rule_set.add("cat", 0x0507, cluster=3, cell=0)
     rule_set.add("ab.{2,4}cd", 0x0508, cluster=3, cell=20)
+    rule_set.add("ab", 0x050A, cluster=1, cell=16)
     alphabet = alphabet_of("abqrzxy#0123456789kcatdog ")
     case.idle(200)
 
@@ -579,6 +726,18 @@ def case_config(cells):
     forbid(case, 0x0053)
     case.packet("ab qr", 0x0054)
     require(case, (0x0054, 0x0501, 4))
+    case.drain()
+
+    case.note("cell 16 rewritten from a to x between the a and the b of one packet")
+    case.beat(b"xxxxxxxa", 0x80, False, 0x005A)
+    case.idle(40)
+    case.write(rm.cell_address(1, 16), rm.cell_word(ord("x"), start=True))
+    case.idle(40)
+    case.beat(b"bxxxxxxx", 0x01, True, 0x005A)
+    forbid(case, 0x005A)
+    case.packet("ab xb", 0x005B)
+    require(case, (0x005B, 0x050A, 4))
+    forbid(case, 0x005B, 0x0501)
     case.drain()
 
     case.note("new rule and class entry written while a packet is in flight")
@@ -794,7 +953,8 @@ def case_workload(cells, seed=11):
     return case
 
 
-BUILDERS = [case_operators, case_gaps, case_counters, case_offset_wrap, case_config, case_random, case_workload]
+BUILDERS = [case_operators, case_gaps, case_counters, case_placement, case_hit_ready, case_offset_wrap,
+            case_config, case_random, case_workload]
 
 
 def generate(folder, cells):
