@@ -571,22 +571,26 @@ def case_hit_ready(cells):
     case.note("configuration")
     case.load(rule_set, alphabet_of("PSRMNx"))
 
-    case.note("one cluster: 17 suffix matches and 6 reports behind a held report port")
+    case.note("one cluster: 23 suffix matches in a row behind a held report port")
     case.hold_reports()
-    burst = "P" + "SSSR" * 5 + "SSR"
-    case.packet(burst, 0x0B10)
+    case.packet("P" + "S" * 23, 0x0B10)
     case.idle(400)
     case.release_reports()
-    case.expect_count(rm.status_address(1, rm.STATUS_QUEUE_DROPS))
+
+    case.note("one cluster: 20 report hits in a row behind a held report port")
+    case.hold_reports()
+    case.packet("R" * 20, 0x0B11)
+    case.idle(400)
+    case.release_reports()
 
     case.note("two clusters on one bank behind a held report port")
     case.hold_reports()
-    case.packet("PM" + "SN" * 10 + "RxR", 0x0B11)
+    case.packet("PM" + "SN" * 10 + "RxR", 0x0B12)
     case.idle(400)
     case.release_reports()
     for cluster in (1, 2):
         case.expect_count(rm.status_address(cluster, rm.STATUS_QUEUE_DROPS))
-    if len([line for line in case.lines if line.startswith("06")]) != 23 + 22:
+    if case.expected != 23 + 20 + 22:
         raise AssertionError(f"{case.name}: every burst hit must report")
     return case
 
