@@ -78,7 +78,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=config",
-      "+test=random"
+      "+test=random",
+      "+test=throughput"
     ]
   },
   "spec": "doc/specification.rst",

@@ -202,15 +202,17 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_256x34"
 
-# Long-packet run
-# The 65,542-byte packet of offset_wrap takes 21 s to 28 s to simulate, more than the
-# main bench's 40 s budget leaves, so it runs only with the coverage and mutant checks.
+# Long-packet and hit-request runs
+# The 70,000-byte packet of offset_wrap takes about 25 s to simulate, more than the main
+# bench's 40 s budget leaves, so it runs only with the coverage and mutant checks. The hit
+# checker binds to the spine's crossbar, which a netlist no longer has, so the runs that
+# fill the crossbar's queues repeat here with it.
 [[extra_bench]]
 top = "rem_slice_tb"
-files = ["tb/rem_tb_pkg.sv", "tb/rem_slice_tb.sv"]
+files = ["tb/rem_tb_pkg.sv", "tb/rem_slice_tb.sv", "tb/rem_hit_check.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=offset_wrap"]
+plusargs = ["+test=offset_wrap", "+test=drops", "+test=counters"]
 
 # Unread ports
 [[allow]]

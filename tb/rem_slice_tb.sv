@@ -52,6 +52,7 @@ module rem_slice_tb;
   localparam int OP_LATENCY_FIGURE = 52;
   localparam int OP_POLL_THROTTLE = 53;
   localparam int OP_CORE_RESET_UNSEEN = 54;
+  localparam int OP_THROUGHPUT = 55;
   localparam int OP_END = 255;
 
   // Run control
@@ -535,7 +536,7 @@ module rem_slice_tb;
       end
       if (command.op == OP_END) break;
       if (command.op == OP_BEAT) command.count = 0;
-      if (command.op == OP_READY && command.value <= 1) command.value = READY_ALWAYS;
+      if (command.op == OP_READY && (command.value == 0 || command.value == 1)) command.value = READY_ALWAYS;
       push(command);
     end
     do_note({"case ", name, " done"});
@@ -680,7 +681,8 @@ module rem_slice_tb;
       loaded_cell_t entry;
       entry.cluster = cluster;
       entry.index = first_cell + e;
-      entry.word = cell_word(elements[e].value, elements[e].is_class, elements[e].quant, e == 0, is_end[e], 1);
+      entry.word = cell_word(elements[e].value, elements[e].is_class, elements[e].quant, e == 0, is_end[e], 1,
+                             is_end[e] && code == ACTION_SUFFIX);
       do_write(cell_addr(cluster, entry.index), entry.word);
       loaded_cells.push_back(entry);
       if (is_end[e]) do_write(action_addr(cluster, entry.index % 256), action_word(code, counter, rule));
@@ -1045,12 +1047,22 @@ module rem_slice_tb;
     tx_since_settle = 1;
   endtask
 
-  task automatic workload_figures();
-    int best = -1;
-    longint unsigned best_beats = 0;
+  // Rate of one stream: beat j+2 is taken when beat j leaves the two-entry skid buffer, so count bytes two beats back
+  task automatic stream_rate(section_t section, output longint unsigned throughput);
     longint unsigned start_edge;
     longint unsigned end_edge;
     longint unsigned bytes = 0;
+    start_edge = accept_edge[section.first_beat + 4];
+    end_edge = accept_edge[section.last_beat - 1];
+    for (longint unsigned i = section.first_beat + 2; i < section.last_beat - 3; i++) bytes += accept_bytes[i];
+    throughput = (bytes * 8 * 1000 * 1000) / ((end_edge - start_edge) * longint'(clk_period_ns * 1000.0));
+    note($sformatf("stream: %0d beats, %0d bytes in %0d cycles", section.last_beat - section.first_beat, bytes,
+                   end_edge - start_edge));
+  endtask
+
+  task automatic workload_figures();
+    int best = -1;
+    longint unsigned best_beats = 0;
     longint unsigned throughput;
     foreach (sections[s]) begin
       if (sections[s].last_beat - sections[s].first_beat > best_beats) begin
@@ -1062,14 +1074,7 @@ module rem_slice_tb;
       fail("workload has no stream of at least 64 beats");
       return;
     end
-
-    // Beat j+2 is taken when beat j leaves the two-entry skid buffer, so count bytes two beats back
-    start_edge = accept_edge[sections[best].first_beat + 4];
-    end_edge = accept_edge[sections[best].last_beat - 1];
-    for (longint unsigned i = sections[best].first_beat + 2; i < sections[best].last_beat - 3; i++)
-      bytes += accept_bytes[i];
-    throughput = (bytes * 8 * 1000 * 1000) / ((end_edge - start_edge) * longint'(clk_period_ns * 1000.0));
-    note($sformatf("workload stream: %0d beats, %0d bytes in %0d cycles", best_beats, bytes, end_edge - start_edge));
+    stream_rate(sections[best], throughput);
     $display("FIGURE throughput_mbps %0d", throughput);
     $display("FIGURE full_start_ns %0d", longint'(accept_time[sections[best].first_beat + 4]));
     $display("FIGURE full_end_ns %0d", longint'(accept_time[sections[best].last_beat - 1]));
@@ -1085,6 +1090,19 @@ module rem_slice_tb;
     end
     $display("FIGURE idle_start_ns %0d", longint'(idle_window_start));
     $display("FIGURE idle_end_ns %0d", longint'(idle_window_end));
+  endtask
+
+  // Rate of the stream just offered, under a figure name of its own
+  task automatic stream_figure(command_t command);
+    longint unsigned throughput;
+    if (sections.size() == 0 || sections[$].last_beat - sections[$].first_beat < 64) begin
+      fail($sformatf("%s: no stream of at least 64 beats", command.text));
+      return;
+    end
+    stream_rate(sections[$], throughput);
+    $display("FIGURE %s %0d", command.text, throughput);
+    if (throughput < 7920)
+      fail($sformatf("%s: %0d Mb/s is below the 7,920 Mb/s limit", command.text, throughput));
   endtask
 
   task automatic execute();
@@ -1202,6 +1220,7 @@ module rem_slice_tb;
         OP_LATENCY: measure_latency(command);
         OP_LATENCY_FIGURE: $display("FIGURE report_latency_cycles %0d", worst_latency);
         OP_WORKLOAD_FIGURES: workload_figures();
+        OP_THROUGHPUT: stream_figure(command);
         OP_CLEAR_EXPECTED: begin
           wait_tx_idle();
           clear_scoreboard();
@@ -1267,6 +1286,7 @@ module rem_slice_tb;
       "config": build_config();
       "random": build_random();
       "offset_wrap": build_offset_wrap();
+      "throughput": build_throughput();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d commands", commands.size()));

@@ -204,6 +204,8 @@
   function automatic void build_counters();
     do_case("counters");
     after_case();
+    do_case("placement");
+    after_case();
 
     // Back-to-back requests to one entry, suffix below prefix
     add_counter_pair(0, 100, "m", 101, "m", 16'h0450, 9'h010, 1, 1);
@@ -296,6 +298,8 @@
 
   function automatic void build_drops();
     int last = cells_per_cluster - 1;
+    do_case("hit_ready");
+    after_case();
 
     // Two end cells of the last group on one byte
     void'(add_rule(0, last - 7, "Z", 16'h0600));
@@ -365,6 +369,32 @@
     do_check(status_addr(0, STATUS_QUEUE_DROPS), '1, 0, "(QUEUE_DROPS cleared)");
     sled(200, READY_ALWAYS, MODE_FULL, "sled");
     do_write(status_addr(0, STATUS_QUEUE_DROPS), 0);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Throughput with a hit on every byte
+
+  function automatic void stream_hits(int end_cell, string figure, int flow);
+    string alphabet = "abcd";
+    byte_queue_t payload;
+    void'(add_rule(0, end_cell, "[3]", 16'h0660));
+    do_idle(40);
+    for (int p = 0; p < 4; p++) begin
+      payload.delete();
+      for (int i = 0; i < 256; i++) payload.push_back(alphabet[$urandom_range(3)]);
+      send_bytes(payload, flow + p);
+    end
+    do_op(OP_THROUGHPUT, 0, figure);
+    do_drain(2000, figure);
+    unload_rules();
+  endfunction
+
+  function automatic void build_throughput();
+    load_classes(0, "abcd");
+
+    // Group 0, then the last group before the last column, whose hits are written into it
+    stream_hits(0, "first_group_mbps", 16'h0670);
+    stream_hits(cells_per_cluster - 72, "last_column_entry_mbps", 16'h0680);
   endfunction
 
   // ---------------------------------------------------------------------------

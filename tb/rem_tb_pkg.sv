@@ -56,7 +56,8 @@ package rem_tb_pkg;
     return 16'(32'h2000 + 32'h200 * bank + 4 * entry);
   endfunction
 
-  function automatic logic [31:0] cell_word(int character, bit is_class, int quant, bit start, bit last, bit enable);
+  function automatic logic [31:0] cell_word(int character, bit is_class, int quant, bit start, bit last, bit enable,
+                                             bit suffix = 0, bit hold = 0);
     logic [31:0] word;
     word = '0;
     word[7:0] = 8'(character);
@@ -65,6 +66,8 @@ package rem_tb_pkg;
     word[11] = start;
     word[12] = last;
     word[13] = enable;
+    word[14] = suffix;
+    word[15] = hold;
     return word;
   endfunction
 
@@ -85,10 +88,12 @@ package rem_tb_pkg;
     return {16'(flow), 16'(rule), 16'(offset)};
   endfunction
 
+  typedef int int_queue_t[$];
+
   // Behavioural model of the slice, byte by byte, without drops or timing
   class rem_model;
     int cells_per_cluster;
-    logic [13:0] cell_config[CLUSTERS][MAX_CELLS];
+    logic [15:0] cell_config[CLUSTERS][MAX_CELLS];
     bit state[CLUSTERS][MAX_CELLS];
     logic [31:0] class_vector[CLUSTERS][256];
     logic [27:0] action[CLUSTERS][256];
@@ -206,7 +211,7 @@ package rem_tb_pkg;
         offset_in_cluster = address & 16'h0FFC;
         if (offset_in_cluster < 16'h600) begin
           if ((offset_in_cluster >> 2) < cells_per_cluster) begin
-            cell_config[c][offset_in_cluster >> 2] = data[13:0];
+            cell_config[c][offset_in_cluster >> 2] = data[15:0];
             state[c][offset_in_cluster >> 2] = 0;
           end
         end else if (offset_in_cluster >= 16'h600 && offset_in_cluster < 16'h60C) begin
@@ -249,7 +254,7 @@ package rem_tb_pkg;
     // One kept byte through every cluster
     function void step(logic [7:0] value, bit sop);
       bit next_state[MAX_CELLS];
-      int hit_cells[$];
+      int_queue_t hit_cells;
       for (int c = 0; c < CLUSTERS; c++) begin
         hit_cells.delete();
         for (int i = 0; i < cells_per_cluster; i++) begin
@@ -268,13 +273,20 @@ package rem_tb_pkg;
         if (hit_cells.size() > max_hits_per_byte) max_hits_per_byte = hit_cells.size();
         hits += hit_cells.size();
 
-        // Keep the two lowest end cells of the byte
+        // Keep the first two hits that the array writes
+        hit_cells = write_order(c, hit_cells);
         while (hit_cells.size() > 2) begin
           void'(hit_cells.pop_back());
           third_hit_drops[c]++;
         end
 
-        // Resolve hits in cell order
+        // Resolve them in the order they leave, a suffix ahead of the others of its group
+        if (hit_cells.size() == 2 && leave_key(c, hit_cells[1]) < leave_key(c, hit_cells[0])) begin
+          int first;
+          first = hit_cells[0];
+          hit_cells[0] = hit_cells[1];
+          hit_cells[1] = first;
+        end
         foreach (hit_cells[h]) begin
           int index;
           index = hit_cells[h] % 256;
@@ -282,6 +294,38 @@ package rem_tb_pkg;
           else do_action(c, index);
         end
       end
+    endfunction
+
+    function bit suffix_end(int c, int i);
+      return cell_config[c][i][13] && cell_config[c][i][12] && cell_config[c][i][14];
+    endfunction
+
+    // Group by group, the suffix end cells of a group ahead of its other end cells
+    function int_queue_t write_order(int c, int_queue_t cells);
+      int_queue_t ordered;
+      for (int g = 0; g < cells_per_cluster / 8; g++) begin
+        foreach (cells[h]) if (cells[h] / 8 == g && cell_config[c][cells[h]][14]) ordered.push_back(cells[h]);
+        foreach (cells[h]) if (cells[h] / 8 == g && !cell_config[c][cells[h]][14]) ordered.push_back(cells[h]);
+      end
+      return ordered;
+    endfunction
+
+    // A held hit leaves from the next later group with a suffix end cell
+    function int leave_key(int c, int i);
+      int group;
+      bit suffix;
+      group = i / 8;
+      suffix = cell_config[c][i][14];
+      if (cell_config[c][i][15] && !suffix) begin
+        group = cells_per_cluster / 8;
+        for (int j = (i / 8 + 1) * 8; j < cells_per_cluster; j++) begin
+          if (suffix_end(c, j)) begin
+            group = j / 8;
+            break;
+          end
+        end
+      end
+      return group * 1024 + (suffix ? 0 : 512) + i;
     endfunction
 
     function void do_action(int c, int index);
