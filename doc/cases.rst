@@ -68,7 +68,7 @@ the opcode.
      - Waits until every expected report has arrived, with a timeout of 31:0 cycles, then checks that no other report came.
    * - 0x08
      - ``READY_PATTERN``
-     - Drives ``report_ready`` high always (0) or one cycle in N.
+     - Drives ``report_ready`` high always (0 or 1), low (0xFFFFFFFF) or one cycle in N.
    * - 0x09
      - ``EXPECT_COUNT``
      - Address in 111:96, value in 31:0. Same as ``APB_READ`` with a full mask.
@@ -107,17 +107,25 @@ about 140 cycles for a cell access and 100 for any other APB access.
      - 70
      - 2,200
    * - ``counters``
-     - ``ab.{0,8}cd`` on ``abcdab``, ``/.{1,64}/`` on ``/a/``, ``a.{0,3}a`` on ``aa``, ``ab.{3,10}cd`` on ``abxabcd`` (offset 6), the specified miss of a middle prefix, inclusive bounds, a prefix with two end cells, ``CONTROL.CLEAR`` between prefix and suffix, packet numbers compared on 31 bits, and a preset below the 2\ :sup:`32` wrap with a stale entry that the scrubber removes and a fresh pair that is still reported.
-     - 130
-     - 18,200
+     - ``ab.{0,8}cd`` on ``abcdab``, ``/.{1,64}/`` on ``/a/``, ``a.{0,3}a`` on ``aa``, ``ab.{3,10}cd`` on ``abxabcd`` (offset 6), the specified miss of a middle prefix, inclusive bounds, a prefix with two end cells, ``CONTROL.CLEAR`` between prefix and suffix, packet numbers compared on 31 bits, and a preset below the 2\ :sup:`32` wrap with a stale entry that the scrubber removes and a fresh pair that is still reported. ``[qz].{4,4}q`` has its prefix in cell 40 and its suffix in cell 41 of one group, with prefix ends at offsets 10, 15 and 20 and the suffix end at 20. It is reported at 20 only if the suffix flag takes the suffix hit ahead of the prefix hit of its byte.
+     - 180
+     - 21,300
+   * - ``placement``
+     - ``administrator.{10,50}password=`` (13 prefix cells, 9 suffix cells, bounds 19 to 59) with its prefix held from group 7 to the suffix in group 8, across the first column boundary. Gaps of 9, 10, 50 and 51 bytes between the parts, two prefixes of which only the oldest or only the newest is in range, parts in two packets, and a pair split by idle cycles. ``name=admin;.{4,30}username=admin;`` has its prefix end two groups before the suffix end, and the prefix also ends on the suffix's last byte, so the held prefix hit must leave after the suffix hit. The rule ``ord=`` adds hits in group 9 on the same bytes. The flags are read back at the end.
+     - 220
+     - 9,500
+   * - ``hit_ready``
+     - With ``report_ready`` held low, 23 suffix matches in a row in cluster 1 fill the report FIFO and the bank, then the top's input queue for that cluster up to its ``hit_ready`` limit, and the rest waits in the cluster. Then 20 report hits in a row fill its report queue, and a last burst sends suffix matches of clusters 1 and 2 to one bank. Every report must arrive exactly once after ``report_ready`` rises, with no queue drop.
+     - 110
+     - 3,300
    * - ``offset_wrap``
-     - One packet of 65,542 bytes with a prefix ending at offset 65,534 and its suffix ending after the offset wrap, reported at offset 1. Its simulation takes 21 s to 28 s, more than the 40 s budget of the main runs leaves, so it runs as the extra bench of the ``rem_slice`` coverage and mutant checks and not among the main runs.
-     - 8,210
-     - 66,800
+     - One packet of 70,000 bytes. The prefix of ``ab.{8,198}cd`` (bounds 10 to 200) ends at offset 100 only, and its suffix ends at 65,656, which is 20 back modulo 65,536, so only the scrubber's offset expiry keeps it from being reported. ``ef.{0,8}gh`` pairs across the offset wrap (reported at offset 1) and ``ab`` and ``cd`` pair again near the end of the packet (reported at offset 4,414). Its simulation takes about 25 s, more than the 40 s budget of the main runs leaves, so it runs as an extra bench of the ``rem_slice`` coverage and mutant checks and not among the main runs.
+     - 8,780
+     - 72,100
    * - ``config``
-     - ``ID``, reset values, every unmapped region for reads and writes, read-back of cell, class, action, bounds, ``CONTROL`` and ``PACKET_NUMBER``, the third hit of a byte dropped and counted, an injected check error, a rule rewritten between the ``a`` and the ``r`` of one packet, rules, class entries and bounds written while a packet is open.
-     - 230
-     - 20,200
+     - ``ID``, reset values, every unmapped region for reads and writes, read-back of cell, class, action, bounds, ``CONTROL`` and ``PACKET_NUMBER``, the third hit of a byte dropped and counted, an injected check error, a rule rewritten between the ``a`` and the ``r`` of one packet, cell 16 of ``ab`` rewritten to ``x`` between the ``a`` and the ``b`` of one packet (no report), rules, class entries and bounds written while a packet is open.
+     - 250
+     - 21,000
    * - ``random``
      - Sixteen random rules (four with a counter) over a small alphabet, with random packet lengths, keep patterns and gaps, first with ``report_ready`` high one cycle in two.
      - 870
@@ -137,18 +145,110 @@ case against these conditions and stops if one fails.
 * Queue drops are excluded. The generator estimates the backlog of every
   cluster, bank and the report FIFO, serving one hit or request a cycle and
   one report per ``report_ready`` cycle, and every case stays below 6 hits
-  per cluster, 4 requests per bank and 4 reports.
+  per cluster, 4 requests per bank and 4 reports. While ``report_ready`` is
+  held low, a cluster may take at most 24 hits instead, which its 16-entry
+  hit queue and the 8-entry report FIFO hold on their own.
 * A class entry is written for every byte value that reaches a cluster with
   class cells. The model stops on a byte whose class entry was never written,
   because the class table has no reset.
-* After a ``PACKET_NUMBER`` preset, an entry that has become stale is not used
-  until at least 8,256 idle cycles have passed, so the scrubber has visited
-  it.
+* A position entry can be in more than one state while the scrubber has not
+  yet visited it: after a ``PACKET_NUMBER`` preset that makes it stale, and
+  when one of its offsets falls more than 40,000 bytes behind the last byte
+  issued. The model keeps every state that the visit can leave and stops on
+  a request whose outcome differs between them. It takes a visit as certain
+  after 8,256 idle cycles, or once the offset is 48,256 bytes behind, and as
+  possible from 1,024 bytes before the 40,000-byte mark, the most by which
+  the ingress can run ahead of a request with ``report_ready`` high. Under
+  report back-pressure that lead has no bound, so the model stops on any
+  byte beyond offset 38,976 then.
 * Configuration writes that must split a packet follow its last beat by at
   least 40 idle cycles. Action and bounds entries are never rewritten while a
   hit that reads them can be in flight.
 
 The workload keeps every rule end below cell 128, so no hit rides in the
-last column and ``hit_hiwater`` does not throttle the stream. A rule whose
+last column and ``hit_hiwater`` does not throttle the stream. The
+``throughput`` run measures the other case. A rule whose
 end cells match the same byte twice (``1.*`` on ``11``) gives two identical
 reports, and the model expects both.
+
+Runs
+----
+
+Each bench run replays some cases and adds directed checks of its own, whose
+expected reports come from the testbench's own model of the specification
+(``tb/rem_tb_pkg.sv``). A run stops at its first failure. The main runs are
+listed in ``designs/rem_slice.json``, and together they must finish within the
+40 s budget of the bench. The extra bench in ``signoff/rem_slice.toml``
+repeats ``drops`` and ``counters`` and runs ``offset_wrap`` with the hit
+checker (``tb/rem_hit_check.sv``) bound to the spine's crossbar.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - ``workload``
+     - The ``workload`` case, with the throughput of its longest stream (``throughput_mbps``) and the idle window for power.
+   * - ``latency``
+     - Report and suffix latency from rules in the first, middle and last groups.
+   * - ``operators``
+     - The ``operators`` case, then quantifiers and classes across group boundaries and random strings.
+   * - ``gaps``
+     - The ``gaps`` case, then empty beats and random gaps.
+   * - ``counters``
+     - The ``counters`` and ``placement`` cases, then back-to-back requests to one entry, clears, a pair across clusters and bank results under back-pressure.
+   * - ``drops``
+     - The ``hit_ready`` case, then two and three hits of a byte and the NOP sled against the last group, with reports plus counted drops equal to the hits.
+   * - ``core_reset``, ``apb_reset``
+     - Each reset alone, idle, in mid-traffic and during an access, and an access or beat in the first cycle after it.
+   * - ``config``
+     - The ``config`` case, then rewrites in mid-packet and configuration during traffic.
+   * - ``random``
+     - The ``random`` case, then random rules under random back-pressure.
+   * - ``throughput``
+     - A one-cell class rule that matches every byte, first in cell 0 and then in the first cell of the group before the last column (cell 120 at 192 cells), whose hits are written into the last column. Each stream of 1,024 bytes in full beats gives a figure (``first_group_mbps``, ``last_column_entry_mbps``) measured as the workload measures its own, and each must reach 7,920 Mb/s.
+
+The hit checker follows every request from the cluster ports through the
+spine. A counter request must reach its bank in its cluster's order, a report
+request must leave the spine with the same fields, and none may still wait
+when the run ends. The requests waiting for one cluster must never exceed the
+8 entries of its input queue or the 4 of its report queue, and a cluster must
+send a request only two cycles after ``hit_ready`` was high, as its registered
+copy allows. The checker prints the deepest input queue that each cluster
+reaches. It reaches inside the design, which the main bench must not do, and
+it cannot run on a netlist, so it is not among the main runs. On a copy of the
+RTL whose ``hit_ready`` ignored the input queue, a burst of 80 suffix matches
+gave "cluster 1 has 9 counter requests waiting, more than the 8-entry input
+queue". That burst exceeds the 24-hit bound above, so it is not a case.
+
+Results on the RTL before the flags
+-----------------------------------
+
+The suffix and hold flags, the scrubber's offset expiry and the new
+``hit_hiwater`` condition are specified ahead of their RTL. With the cluster
+and spine RTL of this commit, ``signoff run signoff/rem_slice.toml --only
+lock,design,bench`` passes six of the eleven main runs. The extra bench was run
+directly with Verilator. Coverage and mutants were not run.
+
+.. list-table:: Runs that fail
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - First failure
+   * - ``counters``
+     - ``[qz].{4,4}q`` misses its report at offset 20, because the prefix hit of cell 40 reaches the bank before the suffix hit of cell 41. With the run continued, ``placement`` also misses ``name=admin;.{4,30}username=admin;`` at offsets 86 and 80, and the flags read back as 0. The long ``administrator`` rule passes.
+   * - ``random``
+     - ``[a-d][^a-c].{3,4}e``, whose prefix and suffix end on one byte in group 0, misses 7 reports.
+   * - ``config``
+     - ``CELL`` reads back 0x1FFF after a write of 0xFFFFDFFF, not 0xDFFF. With the run continued, the rewrite of cell 16 between two bytes passes.
+   * - ``core_reset``
+     - The suffix end cell reads back without its flag (0x1068, not 0x5068).
+   * - ``throughput``
+     - ``last_column_entry_mbps`` is 4,558 against the limit of 7,920, while ``first_group_mbps`` is 8,000.
+   * - ``offset_wrap`` (extra bench)
+     - The suffix at 65,656 is reported at offset 120 against the prefix at 100. The pairs across the wrap and near the end are reported.
+
+The ``drops`` run passes with the hit checker, and cluster 1's input queue
+reaches 7 of its 8 entries in the ``hit_ready`` case.
