@@ -37,9 +37,11 @@ by their ``+test=`` argument.
        overwrites the entry before the suffix reads it (``/.{1,64}/`` on
        "/a/").
      - high
-     - Every rule of one counter ends in one group of one cluster, the
-       suffix end cell below the prefix end cell. Ejection takes the oldest
-       slot first and every path keeps its order.
+     - The hits of one counter leave the array from one group. A prefix
+       that ends in an earlier group than its suffix is held in the slot
+       until the suffix's group (R13), and a suffix hit goes ahead of a
+       prefix hit of its byte (R17). Ejection takes the oldest slot first and
+       every path keeps its order.
      - ``counters``, with ``ab.{0,8}cd`` on "abcdab", ``/.{1,64}/`` on
        "/a/" and ``a.{0,3}a`` on "aa", each reported at its offset
    * - R3
@@ -59,7 +61,9 @@ by their ``+test=`` argument.
      - high
      - Packet numbers are compared for equality only, and a scrubber removes
        entries far behind the packet counter. Distances are taken modulo
-       65,536 with bounds below 32,768. ``PACKET_NUMBER`` can be preset.
+       65,536 with bounds below 32,768, and offsets more than 40,000 bytes
+       behind the issued byte expire (R15). ``PACKET_NUMBER`` can be
+       preset.
      - ``counters``, with the counter preset below the wrap, no false pair
        from a stale entry and a fresh pair still reported, and
        ``offset_wrap``, with a pair across the offset wrap in a packet over
@@ -73,8 +77,9 @@ by their ``+test=`` argument.
        ``hit_hiwater`` never rises.
      - high
      - The tail writes both hit fields into the hit queue in one cycle.
-       ``hit_hiwater`` also rises when a hit reaches the last column. The
-       drop rules are stated exactly.
+       ``hit_hiwater`` also rises while the last column holds a hit that the
+       eject tree does not take in that cycle (R16). The drop rules are
+       stated exactly.
      - ``drops``, with two end cells of the last group matching one byte
        both reported, and a sustained two-hit burst in which resolved hits
        and counted drops add up to the hits and ``s_axis_tready`` falls

@@ -150,8 +150,9 @@ Payload
 
 A beat transfers on a rising edge of ``clk`` at which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. ``s_axis_tready`` is low while any cluster
-raises ``hit_hiwater`` (as registered at the top), while the core is in
-reset, and while the position store is cleared. It is forced low
+raises ``hit_hiwater`` (as registered at the top), while the report FIFO is
+full (as registered), while the core is in reset, and while the position
+store is cleared. It is forced low
 combinationally by the asynchronously asserted ``rst_n``.
 
 The kept bytes of a packet are numbered from 0 (the offset), modulo 65,536.
@@ -296,8 +297,9 @@ on ``clk``.
    * - ``hit_hiwater``
      - out
      - 1
-     - Registered. High while a hit rides in the last column (the last eight
-       groups) or the hit queue holds more than 8 entries.
+     - Registered. High while the last column (the last eight groups) holds
+       a hit that the eject tree does not take in that cycle, or the hit
+       queue holds more than 8 entries.
 
 Slot protocol
 ~~~~~~~~~~~~~
@@ -430,7 +432,8 @@ unimplemented bits return 0.
      - The position-store clear is running
    * - 1
      - ``THROTTLED``
-     - ``s_axis_tready`` is held low by ``hit_hiwater``
+     - ``s_axis_tready`` is held low by ``hit_hiwater`` or by a full report
+       FIFO
    * - 2
      - ``REPORT_EMPTY``
      - The report FIFO is empty

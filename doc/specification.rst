@@ -254,6 +254,14 @@ the issued offset is still fewer than 65,536 bytes ahead of it, so the
 subtraction is exact when it is made. A suffix therefore never pairs with a
 prefix 65,536 bytes or more before it.
 
+The expiry must never remove a prefix that a waiting suffix could still pair
+with. A counter request waits only behind the queues ahead of it, and for
+long only behind a stalled report port. The stream is held while the report
+FIFO is full, so bytes flow only while the requests ahead move, and a request
+reaches its bank within a few hundred bytes of the issued byte. A legal
+prefix is less than 32,768 bytes before its suffix, which leaves more than
+7,000 bytes for that lag.
+
 After a core reset, and when ``CONTROL.CLEAR`` is written, every bank writes
 all 128 position entries invalid in 128 cycles and accepts no request
 meanwhile.
@@ -314,10 +322,10 @@ two kinds of hit are dropped and counted in the cluster's status registers:
 
 A cluster raises ``hit_hiwater`` while its last column (the last eight
 groups) holds a hit that the eject tree does not take in that cycle, or while
-its hit queue holds more than 8 entries. A stream
-of one hit a byte that the tree takes as it arrives does not throttle the
-input, wherever its rule ends. While any
-cluster raises it, ``s_axis_tready`` is low. Hits already in the array can
+its hit queue holds more than 8 entries. A stream of one hit a byte that the
+tree takes as it arrives does not throttle the input, wherever its rule ends.
+While any cluster raises it, or while the report FIFO is full,
+``s_axis_tready`` is low. Hits already in the array can
 still be dropped after the throttle, and they are counted. The exact
 conditions at the ports are given in *Interface*.
 

@@ -35,7 +35,7 @@ module rem_config_engine (
   output logic [31:0]     packet_write_value,
   input  logic [31:0]     packet_number,
   input  logic            clear_busy,
-  input  logic            hiwater_any,
+  input  logic            throttle,
   input  logic            report_empty,
 
   output logic            busy
@@ -95,7 +95,7 @@ module rem_config_engine (
   // Shape the cluster write data by target
   always_comb begin
     case (index[10:9])
-      2'd0: cluster_wdata = {20'd0, wdata[13:0]};
+      2'd0: cluster_wdata = {18'd0, wdata[15:0]};
       2'd2: cluster_wdata = {check_bits, wdata[27:0]};
       default: cluster_wdata = {2'd0, wdata};
     endcase
@@ -106,7 +106,7 @@ module rem_config_engine (
 
   always_comb begin
     case (index[10:9])
-      2'd0: cluster_answer = {18'd0, answer[13:0]};
+      2'd0: cluster_answer = {16'd0, answer[15:0]};
       2'd1: cluster_answer = answer[31:0];
       2'd2: cluster_answer = {4'd0, answer[27:0]};
       default: cluster_answer = {16'd0, answer[15:0]};
@@ -130,7 +130,7 @@ module rem_config_engine (
           end
           TARGET_STATUS: begin
             finish = 1'b1;
-            finish_data = {29'd0, report_empty, hiwater_any, clear_busy};
+            finish_data = {29'd0, report_empty, throttle, clear_busy};
           end
           TARGET_PACKET: begin
             finish = 1'b1;

@@ -13,7 +13,7 @@ module rem_ingress (
   input  logic        s_axis_tvalid,
   output logic        s_axis_tready,
 
-  input  logic        hiwater_any,
+  input  logic        throttle,
   input  logic        clear_busy,
 
   input  logic        config_slot_valid,
@@ -76,7 +76,7 @@ module rem_ingress (
   logic        slot_clk;
 
   // Accept beats while space is left and nothing throttles
-  assign s_axis_tready = space_available && !hiwater_any && !clear_busy && rst_n && reset_async_n;
+  assign s_axis_tready = space_available && !throttle && !clear_busy && rst_n && reset_async_n;
   assign accept = s_axis_tvalid && s_axis_tready;
 
   // A beat without kept bytes takes no entry; its last flag closes the packet at once

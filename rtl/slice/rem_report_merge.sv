@@ -16,7 +16,8 @@ module rem_report_merge #(
   output logic [47:0]      report_data,
   input  logic             report_ready,
 
-  output logic             empty
+  output logic             empty,
+  output logic             full
 );
 
   logic        merged_valid;
@@ -104,5 +105,6 @@ module rem_report_merge #(
 
   assign report_valid = output_valid && reset_async_n;
   assign empty = fifo_empty && !output_valid;
+  assign full = fifo_full;
 
 endmodule

@@ -119,6 +119,9 @@ module rem_slice (
   logic [3:0]       busy_register;
   logic [3:0]       hiwater_register;
   logic             hiwater_any;
+  logic             report_full;
+  logic             report_full_register;
+  logic             throttle;
   logic             clk_active;
   logic [3:0]       active_tail;
 
@@ -215,7 +218,7 @@ module rem_slice (
     .packet_write_value  (packet_write_value),
     .packet_number       (packet_number),
     .clear_busy          (clear_busy),
-    .hiwater_any         (hiwater_any),
+    .throttle            (throttle),
     .report_empty        (report_empty),
     .busy                (config_busy)
   );
@@ -232,7 +235,7 @@ module rem_slice (
     .s_axis_tuser        (s_axis_tuser),
     .s_axis_tvalid       (s_axis_tvalid),
     .s_axis_tready       (s_axis_tready),
-    .hiwater_any         (hiwater_any),
+    .throttle            (throttle),
     .clear_busy          (clear_busy),
     .config_slot_valid   (config_slot_valid),
     .config_slot_kind    (config_slot_kind),
@@ -420,10 +423,12 @@ module rem_slice (
       cfg_rvalid_register <= '0;
       busy_register <= '0;
       hiwater_register <= '0;
+      report_full_register <= 1'b0;
     end else begin
       cfg_rvalid_register <= cluster_cfg_rvalid;
       busy_register <= cluster_hit_busy;
       hiwater_register <= cluster_hit_hiwater;
+      report_full_register <= report_full;
     end
   end
 
@@ -447,6 +452,11 @@ module rem_slice (
   end
 
   assign hiwater_any = (hiwater_register != 4'd0);
+
+  // Hold the stream while the report FIFO is full
+  // A counter request stuck behind a stalled report port must not fall far
+  // behind the issued byte, which the scrubber's offset expiry measures from.
+  assign throttle = hiwater_any || report_full_register;
 
   // Counter crossbar
   rem_hit_crossbar u_crossbar (
@@ -549,7 +559,8 @@ module rem_slice (
     .report_valid  (report_valid),
     .report_data   (report_data),
     .report_ready  (report_ready),
-    .empty         (report_empty)
+    .empty         (report_empty),
+    .full          (report_full)
   );
 
 endmodule
