@@ -160,3 +160,79 @@ by their ``+test=`` argument.
        slot register carries no context.
      - ``operators``, with back-to-back one-byte packets of different flow
        IDs, each report carrying its own flow
+
+Second review
+-------------
+
+A second review of the plan, made after the first full layout pass, gave six
+more cases. They were worked through the specification as it then stood and
+each was given a directed test. Four were faults and changed the RTL after
+its freeze. R14 and R18 were already handled and needed only their tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R13
+     - A bounded rule whose prefix and suffix are both longer than seven
+       cells cannot be loaded, because every end cell of a counter had to lie
+       in one group of eight. ``administrator.{10,50}password=`` needs 13
+       and 9 cells.
+     - high
+     - An end cell with the hold flag writes its hit held, and the hit is
+       released as its slot leaves the next later group with a suffix end
+       cell. The prefix then leaves from its suffix's group, and neither part
+       is limited in length.
+     - ``counters`` with the ``placement`` case: the rule above at gaps of 9,
+       10, 50 and 51 bytes, and a prefix held two groups that ends on its
+       suffix's last byte
+   * - R14
+     - A registered ``hit_ready`` seen late by the cluster loses or repeats
+       requests when the top's input queue fills.
+     - high
+     - None needed. ``hit_ready`` is an early stop: the top lowers it with
+       four entries still free, and never refuses a request.
+     - ``drops`` with the ``hit_ready`` case (the input queue reaches 7 of
+       8), and the hit checker, which fails on an RTL whose ``hit_ready``
+       ignores the queue
+   * - R15
+     - In a packet over 65,536 bytes a prefix end 65,536 bytes or more
+       before the suffix pairs at its distance modulo 65,536, so a report is
+       sent that the rule does not match.
+     - medium
+     - The scrubber expires offsets more than 40,000 bytes behind the issued
+       byte. The stream is held while the report FIFO is full, so a waiting
+       request cannot fall far enough behind for a live prefix to expire.
+     - ``offset_wrap`` (extra bench): no report for the pair 65,556 bytes
+       apart, the pairs across the wrap and near the end reported
+   * - R16
+     - A rule that ends just before the last column throttles the input to
+       about 60% of the rate at one hit a byte, because any hit in the last
+       column raised ``hit_hiwater``.
+     - high
+     - ``hit_hiwater`` rises only for a last-column hit that the eject tree
+       does not take in that cycle, or a queue over 8 entries.
+     - ``throughput``: 8,000 Mb/s with the rule ending in group 15, and in
+       group 0
+   * - R17
+     - Hits of one byte were ordered by cell number, so a prefix in a lower
+       cell than its suffix replaced the newest offset before the suffix
+       read it, and a legal match was missed.
+     - medium
+     - End cells of suffix rules carry the suffix flag, and a suffix hit is
+       written ahead of every hit of its byte that has not left.
+     - ``counters``: ``[qz].{4,4}q`` with the prefix in cell 40 and the
+       suffix in cell 41, reported at offset 20
+   * - R18
+     - The state gate opens only for valid bytes, so a cell rewritten in
+       mid-packet keeps its state and the new rule reports on old payload.
+     - medium
+     - None needed. The state gate also opens on a configuration write to a
+       cell of its group, and the write clears the cell's state.
+     - ``config``: cell 16 of ``ab`` rewritten to ``x`` between the ``a``
+       and the ``b``, with no report
