@@ -48,31 +48,49 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Upsize each violating driver until its pin is under the limit with margin
-set resized {}
-dict for {pin_name limit} $violators {
-  set pin [get_pins $pin_name]
-  set instance [get_cells -of_objects $pin]
-  set instance_name [get_full_name $instance]
+# Upsize a driver until the worst pin in the list is under the target
+proc eco_upsize {instance pins target} {
+  global drives
   set master [get_property $instance ref_name]
-  set target [expr {$margin * $limit}]
-  set before [get_property $pin slew_max]
   if {![regexp {^(INVx|BUFx)(\w+?)_ASAP7_75t_(\w+)$} $master -> family size flavor]} {
-    puts "eco: $pin_name on $master is no inverter or buffer output, left as it is"
-    continue
+    puts "eco: [get_full_name $instance] is $master, no inverter or buffer, left as it is"
+    return $master
   }
   set sizes [dict get $drives $family]
   set chosen $master
+  set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
   foreach larger [lrange $sizes [expr {[lsearch -exact $sizes $size] + 1}] end] {
     set candidate ${family}${larger}_ASAP7_75t_$flavor
     if {[llength [get_lib_cells -quiet */$candidate]] == 0} {
       continue
     }
     replace_cell $instance [lindex [get_lib_cells */$candidate] 0]
-    set chosen $candidate
-    if {[get_property $pin slew_max] <= $target} {
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+
+    # Step back once the wire dominates, where a larger driver only adds load upstream
+    if {$slew > 0.9 * $worst} {
+      replace_cell $instance [lindex [get_lib_cells */$chosen] 0]
       break
     }
+    set chosen $candidate
+    set worst $slew
+    if {$slew <= $target} {
+      break
+    }
+  }
+  return $chosen
+}
+
+# Upsize each violating driver until its pin is under the limit with margin
+set resized {}
+dict for {pin_name limit} $violators {
+  set pin [get_pins $pin_name]
+  set instance [get_cells -of_objects $pin]
+  set master [get_property $instance ref_name]
+  set before [get_property $pin slew_max]
+  set chosen [eco_upsize $instance [list $pin] [expr {$margin * $limit}]]
+  if {$chosen eq $master} {
+    continue
   }
 
   # Report the far end too, which resizing helps less on a long wire
@@ -81,8 +99,73 @@ dict for {pin_name limit} $violators {
     set far [expr {max($far, [get_property $load slew_max])}]
   }
   puts [format "eco: %s %s -> %s, slew %.1f -> %.1f ps (limit %.1f), worst load %.1f ps" \
-    $instance_name $master $chosen $before [get_property $pin slew_max] $limit $far]
-  lappend resized $instance_name
+    [get_full_name $instance] $master $chosen $before [get_property $pin slew_max] $limit $far]
+  lappend resized [get_full_name $instance]
+}
+
+# Repair slow point-to-point partition inputs
+# A partition's view is written without a driving cell, so it times its
+# inputs with an ideal edge. A slow edge at the pin is unseen there and only
+# shows in flat timing (a BUFx3 into 37 fF gave 170 ps on a scan input).
+# Each such net is upsized first, and a buffer is added halfway along it
+# where the wire dominates. Nets to several partitions are left to the
+# partition views' own margins.
+set port_target $::env(ECO_PORT_SLEW)
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rem_cluster"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $port_target} {
+      continue
+    }
+    set driver_iterm ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver_iterm $other
+      }
+    }
+    if {$driver_iterm eq ""} {
+      continue
+    }
+    set driver [$driver_iterm getInst]
+    set instance [get_cells [$driver getName]]
+    set master [get_property $instance ref_name]
+    set chosen [eco_upsize $instance [list $pin] $port_target]
+    if {$chosen ne $master && [lsearch -exact $resized [get_full_name $instance]] < 0} {
+      lappend resized [get_full_name $instance]
+    }
+    set now [get_property $pin slew_max]
+    puts [format "eco: %s %.1f ps, driver %s %s -> %s, now %.1f ps" \
+      [get_full_name $pin] $slew [get_full_name $instance] $master $chosen $now]
+    if {$now <= $port_target} {
+      continue
+    }
+
+    # Add a buffer halfway between the driver and the partition pin
+    set pin_box [$iterm getBBox]
+    set driver_box [$driver getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax] + [$driver_box xMin] + [$driver_box xMax]) / 4}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax] + [$driver_box yMin] + [$driver_box yMax]) / 4}]
+    set name eco_port_buffer_[llength $port_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $buffer_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    puts "eco: [get_full_name $pin] buffered by $name"
+    lappend port_buffers $buffer
+  }
 }
 puts "eco: [dict size [eco_slew_violators]] pins over their transition limit after resizing"
 
@@ -167,7 +250,7 @@ foreach net $slow_clock_nets {
 }
 
 # Legalize the resized cells, with every other cell held in place
-set resized_insts $split_insts
+set resized_insts [concat $split_insts $port_buffers]
 foreach name $resized {
   lappend resized_insts [sta::sta_to_db_inst [get_cells $name]]
 }
@@ -236,7 +319,7 @@ foreach net [lsort -unique $changed_nets] {
     incr rerouted
   }
 }
-puts "eco: [llength $resized] cells resized, [llength $split_insts] clock buffers added, $rerouted nets to reroute"
+puts "eco: [llength $resized] cells resized, [llength $split_insts] clock buffers and [llength $port_buffers] port buffers added, $rerouted nets to reroute"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 

@@ -58,9 +58,12 @@ SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/rem_slice/eco
 # Clock sink transition to repair to, in ps at the slow corner, where the
 # specification's 60 ps limit holds at the typical one (about 1.2 times faster)
 SLICE_ECO_CLOCK_SLEW = 60
+
+# Partition input transition to repair to, in ps at the slow corner
+SLICE_ECO_PORT_SLEW = 120
 slice-eco: slice-final
 	ECO_SOURCE_ODB=$(CURDIR)/$(SLICE_RESULTS)/6_final.odb ECO_SOURCE_SDC=$(CURDIR)/$(SLICE_RESULTS)/6_final.sdc \
-	ECO_SOURCE_SPEF=$(CURDIR)/$(SLICE_RESULTS)/6_final.spef ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) \
+	ECO_SOURCE_SPEF=$(CURDIR)/$(SLICE_RESULTS)/6_final.spef ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) ECO_PORT_SLEW=$(SLICE_ECO_PORT_SLEW) \
 	  $(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rem_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
