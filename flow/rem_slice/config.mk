@@ -67,6 +67,12 @@ export SCAN_BUFFER        = BUFx2_ASAP7_75t_L
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 
+# Slew repair
+# Routed wires came out slower than the estimates that repair works from
+# (380.7 ps routed on a net repaired to the 320 ps limit, slice-16), so every
+# repair overfixes by 20%.
+export SLEW_MARGIN        = 20
+
 # Placement
 export PLACE_DENSITY      = 0.55
 
@@ -81,6 +87,11 @@ export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/post_detail_place.tcl
 # Clock tree
 export PRE_CTS_TCL        = $(SLICE_DIR)/pre_cts.tcl
 export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
+
+# Smaller leaves, since 20 leaves of the routed tree reached 113 ps at their
+# sinks against the 60 ps limit (slice-16)
+export CTS_CLUSTER_SIZE     = 12
+export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(SLICE_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN  = 15

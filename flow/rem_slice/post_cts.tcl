@@ -60,6 +60,7 @@ proc slice_buffer_loads {loads name x y} {
 # Hang each SRAM clock pin on the nearest leaf of its own branch
 # A leaf drives registers, so the SRAM is clocked with the registers that feed it.
 set partition_pins {}
+set sram_leaves [dict create]
 foreach entry $::slice_detached {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -91,8 +92,34 @@ foreach entry $::slice_detached {
   if {$best eq ""} {
     error "slice clock: no register leaf below $net_name for $inst_name/$pin_name"
   }
-  $iterm connect $best
-  puts "slice clock: $inst_name/$pin_name on [$best getName]"
+
+  # Drive the SRAM from a copy of the leaf buffer placed at its clock pin
+  # Hung on the leaf itself, the long wire gave the SRAM clock pins 178 ps
+  # edges (slice-16). The copy takes the leaf buffer's input, so the SRAM
+  # still has as many stages as the registers on that leaf.
+  if {[dict exists $sram_leaves $inst_name]} {
+    $iterm connect [dict get $sram_leaves $inst_name]
+    puts "slice clock: $inst_name/$pin_name on [[dict get $sram_leaves $inst_name] getName]"
+    continue
+  }
+  set leaf_driver ""
+  foreach load [$best getITerms] {
+    if {[$load isOutputSignal]} {
+      set leaf_driver [$load getInst]
+    }
+  }
+  set name clk_sram_[dict size $sram_leaves]
+  set copy [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  set pin_box [$iterm getBBox]
+  $copy setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $copy setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block ${name}_net]
+  $sram_net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$copy findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  dict set sram_leaves $inst_name $sram_net
+  puts "slice clock: $inst_name/$pin_name on $name, a copy of the driver of [$best getName]"
 }
 
 # Find the clock port's net and the tree's root buffer
