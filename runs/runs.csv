@@ -29,3 +29,6 @@ slice-14,rem_slice,192,hierarchical,global route,26521,,79.2,,,5.6,0.0,15.0,0,,1
 slice-15,rem_slice,192,hierarchical,detailed route (unfinished),26521,,79.2,,,,,,0,14618,slice-14 routed on 12 threads; first pass 32 min; stopped in the second pass
 slice-16,rem_slice,192,hierarchical,sign-off,26521,,79.2,6025.6,81.8,13.2,0.0,5.2,0,0,slice-14 routed on 12 threads in 2 h 15 min; SIGNOFF FAIL on clock slew (113 ps; 89 sinks over 60 ps at TT) and 5 slew misses; flat timing -53.7 ps on two scan-in paths
 slice-17,rem_slice,192,hierarchical,repair (stopped),26521,,79.2,,,,,,0,788,slice-eco on slice-16: 5 drivers upsized and 20 clock leaves split; the reroute stopped in its third pass with DRT-1231 on two untouched flop pins beside new cells
+slice-18,rem_slice,192,hierarchical,repair (stopped),26521,,79.2,,,,,,0,786,slice-eco on slice-16 with neighbour nets rerouted and 11 port buffers: 22 cells resized and 20 clock leaves split; stopped in its third pass with DRT-1231 on the same two flop pins as slice-17
+cluster-14,rem_cluster,192,flat,placement,45138,6172.2,53.99,7597,59,126.3,,,,,RTL with the suffix and hold flags and the new throttle; outline 73.008 x 182.520 um
+cluster-15,rem_cluster,192,flat,global route,45138,6172.2,53.99,,,-5.9,,,0,,cluster-14 with 3866 hold buffers at the clock tree and 254 after global route; detailed route started on 8 threads

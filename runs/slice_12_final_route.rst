@@ -174,14 +174,52 @@ view, written without a driving cell, counts about 58. The top's sign-off
 reads the view and passes the path. Hold inside the partitions is +0.4 ps
 (slow) and +3.1 ps (fast) flat, against +1.6 ps for the partition alone.
 
+Second repair run (slice-18)
+----------------------------
+
+The repair stage was run again on slice-16 with the neighbours' nets
+rerouted and a new pass for slow point-to-point partition inputs, which
+upsizes the driver while each step still gains 10% and otherwise adds a
+buffer halfway along the wire. Its changes, from ``5_4_eco.log``:
+
+.. code-block:: text
+
+   eco: 5 pins over their transition limit
+   eco: u_cluster2/scan_in[0] buffered by eco_port_buffer_4
+   eco: 0 pins over their transition limit after resizing
+   eco: 20 clock nets with a sink over 60 ps
+   eco: 155 cells beside the changed ones
+   eco: 22 cells resized, 20 clock buffers and 11 port buffers added, 375 nets to reroute
+
+The reroute again ran the router's first pass over the whole die (45 min on
+eight threads, beside another route), left 1,310 and then 786 violations,
+and stopped in the third pass with the same two errors as slice-17:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_crossbar/g_cluster\[0\].u_input_queue/g_entry\[5\].word\[19\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_merge/u_fifo/g_entry\[4\].word\[13\]$_DFF_P_/SI does not have access point
+
+Both pins belong to cells that the stage neither moved nor resized, and
+rerouting the nets around every changed cell did not change the outcome, so
+the cause is not the placement of the new cells. The pin-access step at the
+start of the reroute reported every pin with an access point. The stage
+has now failed twice in the same way at about 2 h each, and the RTL has
+changed since (``rtl_freeze.rst``), so slice-16 will not be signed off.
+The misses it was written for are cured in the flow instead for the next
+top build: 12 sinks per clock leaf within 20 um, a copy of the leaf buffer
+at each SRAM's clock pins, and a 20% slew margin in every repair.
+
 Not done
 --------
 
-- The repair stage has not yet produced a database, so the clock slew and
-  slew misses stand as measured on slice-16.
-- The scan-in paths above need a driver sized for the partition pin's load
-  in the next repair, with the same rule for every top net that ends on a
-  partition input (the configuration bus reaches the partitions at 367 to
-  381 ps, which the partition views don't limit).
+- No repaired database was produced, so the clock slew and slew misses
+  stand as measured on slice-16.
+- The cause of DRT-1231 in the repair reroute is not found. The late kit
+  update will need a reroute of the same kind.
+- The scan-in paths above need a driver sized for the partition pin's load,
+  with the same rule for every top net that ends on a partition input (the
+  configuration bus reaches the partitions at 367 to 381 ps, which the
+  partition views don't limit).
 - The flat figures of the fast corner in shift mode come from the first of
   the two runs; the second was still running when this was written.
