@@ -59,6 +59,6 @@ it:
 
 The partition grows from 40,570 to 45,138 cells (8,344 to 8,780
 flip-flops), and its outline, derived at 54% as before, becomes 73.008 x
-182.520 um (13,325.4 um²). The top's die follows from the new outline at its
-next floorplan. The routed databases of cluster-13 and slice-16 were built
+182.520 um (13,325.4 um²), and the top's die, from the same floorplan
+script, 209.682 x 385.830 um (80,901.6 um², slice-19). The routed databases of cluster-13 and slice-16 were built
 from ``08d005c`` and do not match the RTL any more.

@@ -11,13 +11,20 @@ port, and the rules are written over APB3.
 
 ![Placed rem_slice: four partitions around the spine and its eight SRAMs](doc/images/rem_slice_placed.png)
 
-The partition `rem_cluster` is signed off (`SIGNOFF PASS`, run cluster-13).
-The top `rem_slice` is routed with no violation and has been through a whole
-sign-off run (slice-16), but it is **not signed off**: clock slew at 20 long
-leaf nets and five long data nets fail, and flat timing misses on two
-scan-in paths. A repair stage on the routed database (`make slice-eco`)
-is written for the first two and has not yet produced a database. Every miss stands in `signoff/pending` with its
-figure, and the table below says what has been measured and what has not.
+The design is **not signed off**. A second review of the plan found four
+faults after the RTL freeze (bounded rules longer than a group, the order of
+a suffix and a prefix on one byte, false pairs in packets over 64 KiB, and a
+throttle from the last column), and the RTL was changed for them. Both
+levels are being built again from the changed RTL: the partition is routed
+to global route with no overflow (cluster-15) and the top is placed on its
+views. The routed databases of the frozen RTL remain as the reference for
+the flow: the partition signed off there (`SIGNOFF PASS`, cluster-13), and
+the top was routed with no violation and run through sign-off in full
+(slice-16, `SIGNOFF FAIL` on clock slew, five long-net slews and the record).
+Its repair stage stopped twice in the reroute (DRT-1231), so those misses
+are now cured in the flow. Every miss stands in `signoff/pending` with its
+figure, and the table below says what has been measured, on which RTL, and
+what has not.
 
 ![Routed rem_slice, supply grid hidden (run slice-16)](doc/images/rem_slice_routed.png)
 
@@ -25,27 +32,30 @@ figure, and the table below says what has been measured and what has not.
 
 ## Targets and results
 
+Runs up to cluster-13 and slice-18 are of the frozen RTL (`08d005c`), and
+cluster-14 and slice-19 onwards of the current RTL.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 7,920 Mb/s | 7,998 Mb/s | bench `workload`, `signoff --only bench` |
+| Throughput | at least 7,920 Mb/s | 7,998 Mb/s (workload); 8,000 Mb/s at one hit a byte from a rule ending before the last column | bench `workload` and `throughput` on the current RTL |
 | Rule-end hit to report port | at most 12 cycles | 11 (suffix), 7 (report) | bench `latency` |
 | Line and branch coverage | at least 90% | 99.3% and 99.0% (top), 98.2% and 96.4% (partition) | `signoff --only coverage` |
 | Mutants caught | 85% of all, 70% of control | 93.3% and 90% (top), 90% and 85% (partition) | CI `slice-function`, `cluster-function` |
-| Partition size | about 26,000 cells | 40,570 cells at `CELLS_PER_CLUSTER` = 192 | cluster-05 |
+| Partition size | about 26,000 cells | 45,138 cells at `CELLS_PER_CLUSTER` = 192 (40,570 before the suffix and hold flags) | cluster-14 (cluster-05) |
 | Top's own size | about 15,000 cells (sign-off ceiling 30,000) | 26,521 cells | slice-11 |
-| Partition utilization at floorplan | 54%, 2.5:1 | 54.25%, 69.98 x 174.96 um | cluster-05 |
-| Placed setup WNS, partition (slow, scan, OCV) | no worse than -50 ps | +156.3 ps | cluster-10 |
+| Partition utilization at floorplan | 54%, 2.5:1 | 53.99%, 73.01 x 182.52 um | cluster-14 |
+| Placed setup WNS, partition (slow, scan, OCV) | no worse than -50 ps | +126.3 ps; -5.9 ps at global route | cluster-14, cluster-15 |
 | Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps | slice-06 |
 | Setup and hold, partition, extracted (every mode and corner) | not negative | +12.3 ps setup (func, slow), +1.6 ps hold (func, fast) | cluster-13 |
 | Setup and hold, top, extracted (every mode and corner) | not negative | +13.2 ps setup (func, slow), +5.2 ps hold (func, fast), on the partition views | slice-16 |
 | Flat timing, both levels (slow and fast, both modes) | not negative | -53.7 ps setup (func, slow) on two scan-in paths; hold +0.4 ps | slice-16, cluster-13 |
 | Clock slew at the sinks, top | at most 60 ps (typical) | 113.0 ps, 89 of 9,030 sinks over | slice-16 |
 | Detailed route | no violation | partition 0 (3 h 15 min on 8 threads); top 0 (2 h 15 min on 12 threads) | cluster-13, slice-16 |
-| Die | from the plan | 203.63 x 370.71 um | slice-11 |
+| Die | from the plan | 209.68 x 385.83 um (203.63 x 370.71 um on the frozen RTL) | slice-19 (slice-11) |
 | Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (42,402 flops, 16 through the partitions) and the partition's 4 | slice-14 clock-tree database with cluster-13 |
 | SLVT share | at most 35% | 10.31% (partition, final netlist), 28.7% (top, after synthesis) | cluster-13, slice-06 |
 | Static IR drop | 1.0% partition, 2.0% top | 0.43% partition; 1.49% top under a 40 um bump array (sign-off, estimate on typical SRAM views) | cluster-13, slice-16 |
-| Idle power over full load | at most 15% | 8.58% on a global-route stand-in of the top (not a result); routed netlists not yet measured | slice-14 stand-in, cluster-13 |
+| Idle power over full load | at most 15% | 8.42% on the routed netlists and SPEF of both levels (frozen RTL); the current RTL not yet measured | slice-16 with cluster-13 |
 | Sign-off | SIGNOFF PASS at each level | partition: PASS, 27 checks; top: FAIL, 27 passed, failed clocks, electrical and record | cluster-13, slice-16 |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
@@ -53,38 +63,40 @@ something has a record.
 
 ## RTL freeze
 
-The RTL under `rtl/` is frozen at commit `08d005c`, its last change, which
-guarded the top's queue assertions until a reset has acted. The outlines at
-the freeze are these:
+The RTL under `rtl/` was frozen at commit `08d005c`. A second review of the
+plan then found four faults that directed tests show on that RTL
+(`doc/design_review.rst`, R13 and R15 to R17), and the RTL was changed for
+them (`runs/rtl_freeze.rst` lists each commit with the failing run that asked
+for it). The outlines follow the new netlist at the same 54% starting
+utilization:
 
 | Level | Width (um) | Height (um) | Area (um²) | Run |
 |---|---|---|---|---|
-| `rem_cluster` outline | 69.984 | 174.960 | 12,244.4 | cluster-13 |
-| `rem_slice` die | 203.634 | 370.710 | 75,489.2 | slice-11 |
+| `rem_cluster` outline | 73.008 | 182.520 | 13,325.4 | cluster-14 |
+| `rem_slice` die | 209.682 | 385.830 | 80,901.6 | slice-19 |
 
 ## Open items
 
-- The top's clock slew (113 ps against 60 ps) and five slew misses on the
-  configuration bus, `clk_active` and `scan_out[18]` are repaired by
-  `flow/rem_slice/eco.tcl`, which splits the 20 slow clock leaves and
-  upsizes the five drivers on the routed database. Its first run (slice-17)
-  stopped in the reroute with DRT-1231 on two untouched flop pins beside new
-  clock buffers; the stage now reroutes the nets of neighbouring cells too,
-  and has not run since (`runs/slice_12_final_route.rst`).
-- Flat timing misses setup by 53.7 ps on two scan-in paths into partition 2
-  in the functional mode. The partition views are written without a
-  driving cell, so they take the top's slow edge (170 ps) at the partition
-  pin as sharp. The next repair must size every top driver of a partition
-  input for its wire.
-- Hold inside the partitions reads +0.4 ps flat at the slow corner and
+- Both levels must be routed again from the changed RTL and signed off. The
+  partition's detailed route was running at this writing, and the top is
+  placed on views from the partition's clock-tree database.
+- The top's clock slew (113 ps against 60 ps on 20 long leaves) and five
+  slew misses on slice-16 were to be repaired on the routed database by
+  `flow/rem_slice/eco.tcl`. Both of its runs (slice-17, slice-18) stopped in
+  the reroute with DRT-1231 on the same two flop pins, which the stage had
+  not touched; the cause is not found (`runs/slice_12_final_route.rst`). The
+  top flow now builds smaller clock leaves (12 sinks within 20 um), gives
+  each SRAM a copy of its leaf buffer, and repairs slew with a 20% margin,
+  so that these misses are judged at clock tree and global route instead.
+- Flat timing missed setup by 53.7 ps on two scan-in paths into partition 2
+  in the functional mode (slice-16). The partition views are written without
+  a driving cell, so they take the top's slow edge (170 ps) at the partition
+  pin as sharp. Every top driver of a partition input must be sized for its
+  wire.
+- Hold inside the partitions read +0.4 ps flat at the slow corner and
   +3.1 ps at the fast one, against +1.6 ps for the partition alone.
-- The idle-power script has not yet given a verdict on the routed netlists.
-  On a stand-in of the top written from its global-route database, with the
-  routed partition, idle standard-cell power read 8.58% of full load (limit
-  15%). Its Verilator build of about 120,000 cells takes one to two hours.
 - Detailed routing is the long step at both levels (3 h 15 min and
-  2 h 15 min), and a repair's reroute repeats the router's first pass over
-  the whole die.
+  2 h 15 min).
 - Both levels are larger than the plan: each match cell maps to about 128
   cells. The specification gives the outline and die as built.
 
