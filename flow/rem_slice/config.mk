@@ -88,10 +88,9 @@ export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/post_detail_place.tcl
 export PRE_CTS_TCL        = $(SLICE_DIR)/pre_cts.tcl
 export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
 
-# Smaller leaves, since 20 leaves of the routed tree reached 113 ps at their
-# sinks against the 60 ps limit (slice-16)
-export CTS_CLUSTER_SIZE     = 12
-export CTS_CLUSTER_DIAMETER = 20
+# Clock sink transition that post_cts.tcl splits leaves down to, in ps at the
+# slow corner on placement estimates
+export SLICE_CLOCK_SLEW   = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(SLICE_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN  = 15

@@ -169,85 +169,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size [eco_slew_violators]] pins over their transition limit after resizing"
 
-# List the clock nets whose sinks see a slower edge than the target at the slow corner
-set clock_target $::env(ECO_CLOCK_SLEW)
-set slow_clock_nets {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew > $clock_target} {
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {[lsearch -exact $slow_clock_nets $net] < 0} {
-      lappend slow_clock_nets $net
-    }
-  }
-}
-puts "eco: [llength $slow_clock_nets] clock nets with a sink over $clock_target ps"
-
-# Split each such net: the half of its sinks away from the driver moves to a
-# copy of the driver placed among them, fed from the same net, so that the
-# moved sinks keep the same number of stages
-set split_insts {}
-set split_nets {}
-foreach net $slow_clock_nets {
-  set net_name [$net getName]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    puts "eco: clock net $net_name has no buffer driver, left as it is"
-    continue
-  }
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-  if {[llength $sinks] < 2} {
-    puts "eco: clock net $net_name has one sink, left as it is"
-    continue
-  }
-
-  # Cut along the longer side of the sinks' box, at the median
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  set box [$driver getBBox]
-  set driver_position [expr {$axis == 1 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
-  if {$driver_position <= [lindex $sorted $half $axis]} {
-    set moved [lrange $sorted $half end]
-  } else {
-    set moved [lrange $sorted 0 [expr {$half - 1}]]
-  }
-
-  # Place the copy at the moved sinks' centre and move them to its net
-  set x [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / double([llength $moved]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 2}]] / double([llength $moved]))}]
-  set name eco_clock_split_[llength $split_insts]
-  set copy [odb::dbInst_create $block [$driver getMaster] $name]
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  set copy_net [odb::dbNet_create $block ${name}_net]
-  $copy_net setSigType CLOCK
-  set input_net [[$driver findITerm A] getNet]
-  foreach sink $moved {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  [$copy findITerm A] connect $input_net
-  [$copy findITerm Y] connect $copy_net
-  puts "eco: $net_name split, [llength $moved] of [llength $sinks] sinks to $name"
-  lappend split_insts $copy
-  lappend split_nets $net $input_net
-}
+# Split the clock nets with a sink slower than the target at the slow corner
+source [file join [file dirname [info script]] clock_split.tcl]
+lassign [slice_split_clock_nets $block $::env(ECO_CLOCK_SLEW) eco_clock_split] split_insts split_nets
 
 # Legalize the resized cells, with every other cell held in place
 set resized_insts [concat $split_insts $port_buffers]

@@ -235,6 +235,20 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   }
 }
 
+# Split the clock leaves with a slow sink
+# Leaves of up to 24 sinks, and leaves that reach a distant clock gate, gave
+# sinks up to 113 ps in the routed tree of slice-16. Splitting them here
+# lets the router build the repaired tree in its first pass.
+source [file join [file dirname [info script]] clock_split.tcl]
+for {set round 0} {$round < 3} {incr round} {
+  lassign [slice_split_clock_nets $block $::env(SLICE_CLOCK_SLEW) clk_split] copies nets
+  if {[llength $copies] == 0} {
+    break
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
 # Read the constraints again for the final tree
 source $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
