@@ -8,6 +8,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from plan_files import write_if_changed  # noqa: E402
+
 # Outline
 ASPECT = 2.5
 UTILIZATION = 0.54
@@ -206,17 +209,6 @@ def main():
     for name, (x, y, _, _) in placed.items():
         check_lines.append(f"dict set planned_macros {{{name}}} {{{x:.3f} {y:.3f} R0}}")
     write_if_changed(os.path.join(out_dir, "plan.tcl"), "\n".join(check_lines) + "\n")
-
-
-def write_if_changed(path, text):
-    # Keep the time stamp of an unchanged file, so that the flow does not rerun the floorplan.
-    if os.path.exists(path):
-        with open(path) as old:
-            if old.read() == text:
-                return
-    with open(path, "w") as new:
-        new.write(text)
-    print(f"floorplan: wrote {path}")
 
 
 if __name__ == "__main__":

@@ -9,6 +9,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from plan_files import write_if_changed  # noqa: E402
+
 # Spine, channels and margins in um
 # The partitions sit flush with the core edge, since every pin faces the spine. The strip
 # between core and die edge holds no rows, only the die pins' access and the strap ends.
@@ -164,16 +167,17 @@ def main():
 
     # Write the die and core for the floorplan stage
     os.makedirs(args.out, exist_ok=True)
-    with open(f"{args.out}/outline.mk", "w") as outline:
-        outline.write(f"export DIE_AREA  = {' '.join(f'{v:.3f}' for v in die)}\n")
-        outline.write(f"export CORE_AREA = {' '.join(f'{v:.3f}' for v in core)}\n")
+    outline = f"export DIE_AREA  = {' '.join(f'{v:.3f}' for v in die)}\n"
+    outline += f"export CORE_AREA = {' '.join(f'{v:.3f}' for v in core)}\n"
+    write_if_changed(f"{args.out}/outline.mk", outline)
 
     # Write the macro placement
-    with open(f"{args.out}/macros.tcl", "w") as macros:
-        for name, x, y, orientation, what in placements:
-            macros.write(f"# {what}\n")
-            macros.write(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation}\n")
-            print(f"  {name:40s} {orientation:3s} at ({x:8.3f}, {y:8.3f})  {what}")
+    macros = ""
+    for name, x, y, orientation, what in placements:
+        macros += f"# {what}\n"
+        macros += f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation}\n"
+        print(f"  {name:40s} {orientation:3s} at ({x:8.3f}, {y:8.3f})  {what}")
+    write_if_changed(f"{args.out}/macros.tcl", macros)
 
     # Write the pin sides
     ports = {"west": [], "east": [], "north": [], "south": []}
@@ -197,11 +201,12 @@ def main():
         "north": f"top:{spine[0]:.3f}-{spine[1]:.3f}",
         "south": f"bottom:{spine[0]:.3f}-{spine[1]:.3f}",
     }
-    with open(f"{args.out}/pins.tcl", "w") as pins:
-        for side, names in ports.items():
-            pins.write(f"# {side} edge, {len(names)} pins\n")
-            pins.write(f"set_io_pin_constraint -region {regions[side]} -pin_names {{{' '.join(sorted(names))}}}\n")
-            print(f"  {len(names):3d} pins on the {side} edge, {regions[side]}")
+    pins = ""
+    for side, names in ports.items():
+        pins += f"# {side} edge, {len(names)} pins\n"
+        pins += f"set_io_pin_constraint -region {regions[side]} -pin_names {{{' '.join(sorted(names))}}}\n"
+        print(f"  {len(names):3d} pins on the {side} edge, {regions[side]}")
+    write_if_changed(f"{args.out}/pins.tcl", pins)
 
     summary = {
         "die_um": die,
@@ -212,9 +217,7 @@ def main():
         "placements": [dict(zip(("instance", "x_um", "y_um", "orientation", "role"), row)) for row in placements],
         "pins": ports,
     }
-    with open(f"{args.out}/floorplan.json", "w") as out:
-        json.dump(summary, out, indent=1)
-    print(f"floorplan: wrote outline.mk, macros.tcl, pins.tcl and floorplan.json in {args.out}")
+    write_if_changed(f"{args.out}/floorplan.json", json.dumps(summary, indent=1))
 
 
 if __name__ == "__main__":
