@@ -3,7 +3,8 @@
 # Split each clock net with a sink slower than the target at the slow corner
 # The half of its sinks away from the driver moves to a copy of the driver
 # placed among them and fed from the same net, so that the moved sinks keep
-# the same number of stages. Returns the new cells and the changed nets.
+# the same number of stages. The driver of a net with one sink moves halfway
+# to it instead. Returns the new or moved cells and the changed nets.
 proc slice_split_clock_nets {block target prefix} {
   set slow_nets {}
   foreach pin [get_pins -hierarchical */CLK] {
@@ -38,8 +39,17 @@ proc slice_split_clock_nets {block target prefix} {
         lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
     }
-    if {[llength $sinks] < 2} {
-      puts "clock split: $net_name has one sink, left as it is"
+
+    # Move the driver of a lone distant sink halfway towards it
+    if {[llength $sinks] == 1} {
+      set box [$driver getBBox]
+      lassign [lindex $sinks 0] iterm sink_x sink_y
+      set x [expr {(([$box xMin] + [$box xMax]) / 2 + $sink_x) / 2}]
+      set y [expr {(([$box yMin] + [$box yMax]) / 2 + $sink_y) / 2}]
+      $driver setLocation $x $y
+      puts "clock split: driver of $net_name moved halfway to its one sink"
+      lappend copies $driver
+      lappend changed $net [[$driver findITerm A] getNet]
       continue
     }
 
