@@ -32,3 +32,5 @@ slice-17,rem_slice,192,hierarchical,repair (stopped),26521,,79.2,,,,,,0,788,slic
 slice-18,rem_slice,192,hierarchical,repair (stopped),26521,,79.2,,,,,,0,786,slice-eco on slice-16 with neighbour nets rerouted and 11 port buffers: 22 cells resized and 20 clock leaves split; stopped in its third pass with DRT-1231 on the same two flop pins as slice-17
 cluster-14,rem_cluster,192,flat,placement,45138,6172.2,53.99,7597,59,126.3,,,,,RTL with the suffix and hold flags and the new throttle; outline 73.008 x 182.520 um
 cluster-15,rem_cluster,192,flat,global route,45138,6172.2,53.99,,,-5.9,,,0,,cluster-14 with 3866 hold buffers at the clock tree and 254 after global route; detailed route started on 8 threads
+slice-19,rem_slice,192,hierarchical,clock tree,,,81,61442,81,-47.1,,-19.7,,,RTL with the suffix and hold flags; views from the partition's clock-tree database (cluster-15); die 209.682 x 385.830 um; 12-sink 20 um leaves and a copy of the leaf buffer at each SRAM; 343 clock sinks over 60 ps at the slow corner on placement estimates
+slice-20,rem_slice,192,hierarchical,clock tree,,,81,61442,81,-57.9,,-42.2,,,slice-19 placement with slow leaves split after the clock tree instead of smaller leaves; 4 clock sinks over 60 ps at the slow corner on placement estimates
