@@ -34,3 +34,4 @@ cluster-14,rem_cluster,192,flat,placement,45138,6172.2,53.99,7597,59,126.3,,,,,R
 cluster-15,rem_cluster,192,flat,global route,45138,6172.2,53.99,,,-5.9,,,0,,cluster-14 with 3866 hold buffers at the clock tree and 254 after global route; detailed route started on 8 threads
 slice-19,rem_slice,192,hierarchical,clock tree,,,81,61442,81,-47.1,,-19.7,,,RTL with the suffix and hold flags; views from the partition's clock-tree database (cluster-15); die 209.682 x 385.830 um; 12-sink 20 um leaves and a copy of the leaf buffer at each SRAM; 343 clock sinks over 60 ps at the slow corner on placement estimates
 slice-20,rem_slice,192,hierarchical,clock tree,,,81,61442,81,-57.9,,-42.2,,,slice-19 placement with slow leaves split after the clock tree instead of smaller leaves; 4 clock sinks over 60 ps at the slow corner on placement estimates
+slice-21,rem_slice,192,hierarchical,global route,,,81,,,-47.9,,-27.0,0,,slice-20 with the one-sink move; figures on placement estimates of the global-route database: 3 clock sinks over 60 ps at the slow corner; worst setup from a report-queue flop to the merge FIFO (launch clock 873.5 ps, capture 678.3 ps)

@@ -65,3 +65,17 @@ judged with the global route of the next run. The trunk's net to the
 partitions' centre buffer reads 416 ps against its 320 ps limit on
 placement estimates, as it did in slice-14 (392 ps), where the routed
 trunk passed.
+
+Global route (slice-21)
+-----------------------
+
+With the one-sink move, the post-tree split ends with no clock net over the
+target (``clock split: 0 clock nets with a sink over 60 ps`` in its third
+round). Global route has no overflow. Judged on placement estimates of the
+global-route database, 3 sinks remain over 60 ps (worst 110.4 ps at
+``u_ingress/g_entry[1].u_gate/u_icg/CLK``), setup is -47.9 ps and hold
+-27.0 ps. The worst setup paths run from the crossbar's report queues into
+the report FIFO's entries, whose gated clock arrives 195 ps before the
+launching flops' (873.5 against 678.3 ps), and into the banks' request
+registers. These were not yet judged with global-route parasitics, and
+detailed routing of the top was not started.
