@@ -6,15 +6,15 @@ rem_cluster,bench_idle_end_ns,41788
 rem_cluster,bench_idle_start_ns,40788
 rem_cluster,bench_report_latency_cycles,11
 rem_cluster,bench_throughput_mbps,7998
-rem_cluster,cell_area_um2,7077.85
-rem_cluster,core_area_um2,11720
-rem_cluster,die_area_um2,12244.4
+rem_cluster,cell_area_um2,7665.35
+rem_cluster,core_area_um2,12778.1
+rem_cluster,die_area_um2,13325.4
 rem_cluster,excepted_endpoints,0
 rem_cluster,exceptions,2
-rem_cluster,hold_slack_ns,0.001584
+rem_cluster,hold_slack_ns,0.008409
 rem_cluster,period_ns,1
-rem_cluster,power_mw,19.1712
-rem_cluster,setup_slack_ns,0.012288
-rem_cluster,synth_cells,40570
-rem_cluster,timed_endpoints,34406
-rem_cluster,wire_length_um,248455
+rem_cluster,power_mw,19.1538
+rem_cluster,setup_slack_ns,-0.000709
+rem_cluster,synth_cells,45138
+rem_cluster,timed_endpoints,36150
+rem_cluster,wire_length_um,286425

@@ -28,7 +28,7 @@ what has not.
 
 ![Routed rem_slice, supply grid hidden (run slice-16)](doc/images/rem_slice_routed.png)
 
-![Routed rem_cluster from the flow's final report (run cluster-13)](doc/images/rem_cluster_routed.png)
+![Routed rem_cluster from the flow's final report, current RTL (run cluster-16)](doc/images/rem_cluster_routed.png)
 
 ## Targets and results
 
