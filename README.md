@@ -45,18 +45,18 @@ cluster-14 and slice-19 onwards of the current RTL.
 | Top's own size | about 15,000 cells (sign-off ceiling 30,000) | 26,521 cells | slice-11 |
 | Partition utilization at floorplan | 54%, 2.5:1 | 53.99%, 73.01 x 182.52 um | cluster-14 |
 | Placed setup WNS, partition (slow, scan, OCV) | no worse than -50 ps | +126.3 ps; -5.9 ps at global route | cluster-14, cluster-15 |
-| Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps | slice-06 |
-| Setup and hold, partition, extracted (every mode and corner) | not negative | +12.3 ps setup (func, slow), +1.6 ps hold (func, fast) | cluster-13 |
+| Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps on the frozen RTL; on the current RTL -47.1 ps at clock tree and -47.9 ps at global route, on placement estimates | slice-06; slice-19, slice-21 |
+| Setup and hold, partition, extracted (every mode and corner) | not negative | -0.7 ps setup at one endpoint (func, slow), +8.4 ps hold (func, fast); +12.3 and +1.6 ps on the frozen RTL | cluster-16 (cluster-13) |
 | Setup and hold, top, extracted (every mode and corner) | not negative | +13.2 ps setup (func, slow), +5.2 ps hold (func, fast), on the partition views | slice-16 |
 | Flat timing, both levels (slow and fast, both modes) | not negative | -53.7 ps setup (func, slow) on two scan-in paths; hold +0.4 ps | slice-16, cluster-13 |
-| Clock slew at the sinks, top | at most 60 ps (typical) | 113.0 ps, 89 of 9,030 sinks over | slice-16 |
-| Detailed route | no violation | partition 0 (3 h 15 min on 8 threads); top 0 (2 h 15 min on 12 threads) | cluster-13, slice-16 |
+| Clock slew at the sinks, top | at most 60 ps (typical) | 113.0 ps, 89 of 9,030 sinks over (routed, frozen RTL); at global route 3 of 9,268 sinks over 60 ps at the slow corner on placement estimates | slice-16, slice-21 |
+| Detailed route | no violation | partition 0 (2 h 57 min on 8 threads); top 0 on the frozen RTL (2 h 15 min on 12 threads), not yet routed on the current one | cluster-16, slice-16 |
 | Die | from the plan | 209.68 x 385.83 um (203.63 x 370.71 um on the frozen RTL) | slice-19 (slice-11) |
 | Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (42,402 flops, 16 through the partitions) and the partition's 4 | slice-14 clock-tree database with cluster-13 |
 | SLVT share | at most 35% | 10.31% (partition, final netlist), 28.7% (top, after synthesis) | cluster-13, slice-06 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.43% partition; 1.49% top under a 40 um bump array (sign-off, estimate on typical SRAM views) | cluster-13, slice-16 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.51% partition; 1.49% top under a 40 um bump array on the frozen RTL (sign-off, estimates on typical SRAM views) | cluster-16, slice-16 |
 | Idle power over full load | at most 15% | 8.42% on the routed netlists and SPEF of both levels (frozen RTL); the current RTL not yet measured | slice-16 with cluster-13 |
-| Sign-off | SIGNOFF PASS at each level | partition: PASS, 27 checks; top: FAIL, 27 passed, failed clocks, electrical and record | cluster-13, slice-16 |
+| Sign-off | SIGNOFF PASS at each level | partition: FAIL, 25 passed, failed slack (-0.7 ps) and mutants; top: not yet run on the current RTL. On the frozen RTL the partition passed (27 checks) and the top failed clocks, electrical and record | cluster-16; cluster-13, slice-16 |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
 something has a record.
@@ -77,9 +77,16 @@ utilization:
 
 ## Open items
 
-- Both levels must be routed again from the changed RTL and signed off. The
-  partition's detailed route was running at this writing, and the top is
-  placed on views from the partition's clock-tree database.
+- The partition rebuilt from the changed RTL is routed with no violation and
+  misses sign-off by 0.7 ps of setup at one endpoint of the column eject
+  select (cluster-16, `runs/cluster_09_rebuild.rst`). It needs a repair
+  stage on its routed database like the top's. Its views for the top have
+  not yet been written from the routed database.
+- The top from the changed RTL is through global route with no overflow on
+  views of the partition's clock-tree database (slice-21). Its setup at
+  global route is -47.9 ps on placement estimates, into the report FIFO's
+  gated entries and the banks' request registers, and it has not been
+  routed.
 - The top's clock slew (113 ps against 60 ps on 20 long leaves) and five
   slew misses on slice-16 were to be repaired on the routed database by
   `flow/rem_slice/eco.tcl`. Both of its runs (slice-17, slice-18) stopped in
