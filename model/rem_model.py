@@ -57,9 +57,11 @@ STALE_DISTANCE = 1 << 30
 BOUND_LIMIT = 1 << 15
 EXPIRY_DISTANCE = 40000
 
-# Bytes that the ingress can issue beyond a byte before its request reaches the bank. The
-# figure covers the array, the queues and the throttle with report_ready high; under report
-# back-pressure a request can wait without limit, so long packets are then refused.
+# Bytes that the ingress can issue beyond a byte before its request reaches the bank.
+# The stream stops while the report FIFO is full, so under report back-pressure each report
+# that leaves lets in one beat at most, and a request waits behind at most the reports held
+# in the spine's queues (about 50). With the array, the hit queue and the skid buffer that
+# comes to about 500 bytes, and the testbench's stream check holds every run to this figure.
 REQUEST_LEAD = 1024
 
 # Backlog limits of the queue-pressure estimate
@@ -513,9 +515,6 @@ class Slice:
             self._position += 1
         self._offset = self._position % OFFSET_MODULO
         self.byte_count += 1
-        if self.ready_duty != 1 and self._position + REQUEST_LEAD > EXPIRY_DISTANCE:
-            raise ModelError("a long packet under report back-pressure: requests can reach the bank after "
-                             "the scrubber has expired their prefix")
 
         bank_requests = [0] * BANKS
         report_count = 0

@@ -327,11 +327,22 @@ class LongPackets(unittest.TestCase):
         send(model, payload[40504:])
         self.assertEqual(offsets(model, ids["ab.{28,28}cd"]), [40531 % rm.OFFSET_MODULO])
 
-    def test_back_pressure_in_a_long_packet_is_refused(self):
-        model, ids = load(["ab.{0,8}cd"])
+    def test_pair_under_back_pressure_in_a_long_packet(self):
+        # The report FIFO throttle keeps the suffix request near the issued byte
+        pattern = "P.{29990,30010}Q"
+        model, ids = load([pattern])
+        model.set_ready_duty(-1)
+        payload = bytearray(b"x" * 41000)
+        payload[100] = ord("P")
+        payload[30100] = ord("Q")
+        send(model, bytes(payload))
+        self.assertEqual(offsets(model, ids[pattern]), [30100])
+
+    def test_expiry_timing_under_back_pressure_is_refused(self):
+        model, ids = load(["ab.{28,28}cd"])
         model.set_ready_duty(-1)
         with self.assertRaises(rm.ModelError):
-            send(model, b"x" * 40000)
+            send(model, self.expiry_payload())
 
 
 class Configuration(unittest.TestCase):
