@@ -18,7 +18,7 @@ module rem_slice_tb;
   localparam int READY_LOW = -1;
   localparam int READY_RANDOM = -2;
 
-  // Commands 1 to 10 and 255 share the case-file opcodes
+  // Commands 1 to 10 and 255 share the case-file opcodes; case opcodes 11 to 13 run beside the stream
   localparam int OP_APB_WRITE = 1;
   localparam int OP_APB_READ = 2;
   localparam int OP_APB_READ_ERR = 3;
@@ -29,6 +29,9 @@ module rem_slice_tb;
   localparam int OP_READY = 8;
   localparam int OP_EXPECT_COUNT = 9;
   localparam int OP_APB_WRITE_ERR = 10;
+  localparam int CASE_DELAY = 11;
+  localparam int CASE_READY_NOW = 12;
+  localparam int CASE_EXPECT_HELD = 13;
   localparam int OP_NOTE = 32;
   localparam int OP_DELAY = 33;
   localparam int OP_CORE_RESET = 34;
@@ -53,6 +56,7 @@ module rem_slice_tb;
   localparam int OP_POLL_THROTTLE = 53;
   localparam int OP_CORE_RESET_UNSEEN = 54;
   localparam int OP_THROUGHPUT = 55;
+  localparam int OP_EXPECT_HELD = 56;
   localparam int OP_END = 255;
 
   // Run control
@@ -468,10 +472,20 @@ module rem_slice_tb;
     do_op(OP_NOTE, 0, text);
   endfunction
 
-  function automatic void do_ready(int mode, int percent = 50);
+  function automatic void do_ready(int mode, int percent = 50, bit concurrent = 0);
     command_t command = new_command(OP_READY);
     command.value = mode;
     command.count = percent;
+    command.concurrent = concurrent;
+    push(command);
+  endfunction
+
+  // Check that the stream stays stopped while beats wait
+  function automatic void do_expect_held(int cycles, string text);
+    command_t command = new_command(OP_EXPECT_HELD);
+    command.count = cycles;
+    command.text = text;
+    command.concurrent = 1;
     push(command);
   endfunction
 
@@ -536,6 +550,23 @@ module rem_slice_tb;
       end
       if (command.op == OP_END) break;
       if (command.op == OP_BEAT) command.count = 0;
+
+      // Map the case opcodes that run beside the stream
+      case (command.op)
+        CASE_DELAY: begin
+          command.op = OP_DELAY;
+          command.concurrent = 1;
+        end
+        CASE_READY_NOW: begin
+          command.op = OP_READY;
+          command.concurrent = 1;
+        end
+        CASE_EXPECT_HELD: begin
+          command.op = OP_EXPECT_HELD;
+          command.concurrent = 1;
+        end
+        default: ;
+      endcase
       if (command.op == OP_READY && (command.value == 0 || command.value == 1)) command.value = READY_ALWAYS;
       push(command);
     end
@@ -852,6 +883,28 @@ module rem_slice_tb;
     if (latency != int'(command.data))
       fail($sformatf("latency %s (lane %0d, group %0d): %0d cycles, specified %0d", command.text, lane, group,
                      latency, command.data));
+  endtask
+
+  // No beat is taken while the stream is held, and beats are waiting throughout
+  task automatic expect_held(command_t command);
+    longint unsigned beats;
+    int ready_cycles;
+    beats = accepted_beats;
+    ready_cycles = 0;
+    if (tx_queue.size() == 0 && !s_axis_tvalid) begin
+      fail($sformatf("%s: no beat waiting to be held", command.text));
+      return;
+    end
+    repeat (command.count) begin
+      @(posedge clk);
+      if (s_axis_tready) ready_cycles++;
+    end
+    if (ready_cycles != 0 || accepted_beats != beats)
+      fail($sformatf("%s: s_axis_tready high in %0d of %0d cycles and %0d beats taken while the stream should be held",
+                     command.text, ready_cycles, command.count, accepted_beats - beats));
+    else
+      note($sformatf("%s: stream held for %0d cycles with %0d beats waiting", command.text, command.count,
+                     tx_queue.size()));
   endtask
 
   // Read the drop counters of every cluster
@@ -1221,6 +1274,7 @@ module rem_slice_tb;
         OP_LATENCY_FIGURE: $display("FIGURE report_latency_cycles %0d", worst_latency);
         OP_WORKLOAD_FIGURES: workload_figures();
         OP_THROUGHPUT: stream_figure(command);
+        OP_EXPECT_HELD: expect_held(command);
         OP_CLEAR_EXPECTED: begin
           wait_tx_idle();
           clear_scoreboard();
@@ -1286,6 +1340,8 @@ module rem_slice_tb;
       "config": build_config();
       "random": build_random();
       "offset_wrap": build_offset_wrap();
+      "long_hold": build_long_hold();
+      "backlog": build_backlog();
       "throughput": build_throughput();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

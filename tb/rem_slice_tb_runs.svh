@@ -369,6 +369,24 @@
     do_check(status_addr(0, STATUS_QUEUE_DROPS), '1, 0, "(QUEUE_DROPS cleared)");
     sled(200, READY_ALWAYS, MODE_FULL, "sled");
     do_write(status_addr(0, STATUS_QUEUE_DROPS), 0);
+    unload_rules();
+
+    // Twelve reports held at the port fill the report FIFO, which must stop payload without hits
+    void'(add_rule(2, 64, "K", 16'h0650));
+    do_ready(READY_LOW);
+    send_text("xKKKKKKKKKKKKx", 16'h0651);
+    begin
+      byte_queue_t payload;
+      for (int i = 0; i < 320; i++) payload.push_back("y");
+      send_bytes(payload, 16'h0652);
+    end
+    do_delay(200);
+    do_check(ADDR_STATUS, 32'h7, 32'h2, "(THROTTLED with the report FIFO full)", 1);
+    do_expect_held(600, "reports held at the port");
+    do_ready(READY_ALWAYS, 50, 1);
+    do_drain(3000, "reports held at the port");
+    do_check(ADDR_STATUS, 32'h7, 32'h4, "(not THROTTLED once drained)");
+    do_check(status_addr(2, STATUS_QUEUE_DROPS), '1, 0, "(QUEUE_DROPS 2 after the held reports)");
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -710,4 +728,24 @@
 
   function automatic void build_offset_wrap();
     do_case("offset_wrap");
+  endfunction
+
+  function automatic void build_long_hold();
+    do_case("long_hold");
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Counter and report traffic in every cluster under a slow report port
+
+  function automatic void build_backlog();
+    string alphabet = "psturxxxxxxxxxxx";
+    add_counter_pair(0, 40, "s", 41, "p", 16'h0C00, 9'h001, 1, 4000);
+    add_counter_pair(1, 80, "t", 81, "p", 16'h0C02, 9'h002, 1, 4000);
+    add_counter_pair(3, 8, "u", 9, "p", 16'h0C04, 9'h003, 1, 4000);
+    void'(add_rule(2, 16, "r", 16'h0C06));
+    do_ready(16);
+    for (int p = 0; p < 3; p++) send_text(random_text(alphabet, 1000), 16'h0C10 + p);
+    do_drain(60000, "backlog");
+    do_ready(READY_ALWAYS);
+    do_check_counters("backlog");
   endfunction

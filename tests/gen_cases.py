@@ -29,6 +29,9 @@ OP_DRAIN = 0x07
 OP_READY_PATTERN = 0x08
 OP_EXPECT_COUNT = 0x09
 OP_APB_WRITE_ERR = 0x0A
+OP_DELAY = 0x0B
+OP_READY_NOW = 0x0C
+OP_EXPECT_HELD = 0x0D
 OP_END = 0xFF
 
 # Rough core cycles per operation, for the size estimate only
@@ -160,9 +163,18 @@ class Case:
         self._word(OP_IDLE, cycles)
         self.cycles += cycles
 
-    def ready_pattern(self, duty):
+    def ready_pattern(self, duty, now=False):
         self.model.set_ready_duty(duty)
-        self._word(OP_READY_PATTERN, duty)
+        self._word(OP_READY_NOW if now else OP_READY_PATTERN, duty)
+
+    def delay(self, cycles):
+        """Wait while the beats already offered go on; the stream may be held, so the scrubber gets no sweep."""
+        self._word(OP_DELAY, cycles)
+        self.cycles += cycles
+
+    def expect_held(self, cycles):
+        self._word(OP_EXPECT_HELD, cycles, "s_axis_tready low, beats waiting")
+        self.cycles += cycles
 
     def hold_reports(self):
         self.model.set_ready_duty(-1)
@@ -170,14 +182,14 @@ class Case:
         self.held = ([cluster.hits for cluster in self.model.clusters],
                      (self.model.peak_cluster_backlog, self.model.peak_bank_backlog, self.model.peak_report_backlog))
 
-    def release_reports(self):
+    def release_reports(self, now=False):
         """Let report_ready rise and drain; the hit bound stands in for the backlog estimate."""
         hits, peaks = self.held
         for cluster, before in zip(self.model.clusters, hits):
             if cluster.hits - before > HELD_HITS:
                 raise rm.ModelError(f"{self.name}: {cluster.hits - before} hits in cluster {cluster.index} "
                                     f"while report_ready is held, more than {HELD_HITS}")
-        self.ready_pattern(0)
+        self.ready_pattern(0, now)
         model = self.model
         model.cluster_backlog = [0.0] * rm.CLUSTERS
         model.bank_backlog = [0.0] * rm.BANKS
@@ -633,6 +645,40 @@ def case_offset_wrap(cells):
     return case
 
 
+# A long pair behind a held report port
+
+def case_long_hold(cells):
+    case = Case("long_hold", "a 41,101-byte packet: a pair 30,000 bytes apart is reported although report_ready "
+                "is held low for 13,400 cycles just after its suffix", cells)
+    rule_set = rules.RuleSet(cells)
+    rule_set.add("P.{29990,30010}Q", 0x0C01, cluster=0, counter=(1 << 7) | 5)
+    rule_set.add("M.{0,60}N", 0x0C03, cluster=1, counter=(1 << 7) | 6)
+    case.note("configuration")
+    case.load(rule_set, alphabet_of("MNPQx"))
+
+    # Sixteen suffix matches of bank 1 fill the report FIFO, the output register and the bank's result queue
+    payload = bytearray(b"x" * 41101)
+    payload[100] = ord("P")
+    payload[30040] = ord("M")
+    payload[30041:30057] = b"N" * 16
+    payload[30100] = ord("Q")
+    head = 30000
+    case.note("prefix P at 100 with report_ready high")
+    case.packet(bytes(payload[:head]), 0x0C10, last=False)
+    case.note("M, 16 N and the suffix Q at 30,100 behind a held report port, then 11,000 bytes without hits")
+    case.hold_reports()
+    case.packet(bytes(payload[head:]), 0x0C10)
+    require(case, (0x0C10, 0x0C01, 30100))
+    case.delay(400)
+    case.expect_held(13000)
+    case.release_reports(now=True)
+    if case.expected != 17:
+        raise AssertionError(f"{case.name}: the 16 N and the long pair must report")
+    for cluster in (0, 1):
+        case.expect_count(rm.status_address(cluster, rm.STATUS_QUEUE_DROPS))
+    return case
+
+
 # Configuration access
 
 def case_config(cells):
@@ -958,7 +1004,7 @@ def case_workload(cells, seed=11):
 
 
 BUILDERS = [case_operators, case_gaps, case_counters, case_placement, case_hit_ready, case_offset_wrap,
-            case_config, case_random, case_workload]
+            case_long_hold, case_config, case_random, case_workload]
 
 
 def generate(folder, cells):
