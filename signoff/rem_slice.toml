@@ -202,18 +202,19 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_256x34"
 
-# Long-packet, hit-request and stream runs
-# The 70,000-byte packet of offset_wrap and the 41,101-byte packet of long_hold take about
-# 25 s and 20 s to simulate, more than the main bench's 40 s budget leaves, so they run only
-# with the coverage and mutant checks. The hit checker binds to the spine's crossbar and the
-# stream check to the spine itself, which a netlist no longer has, so the runs that fill the
-# crossbar's queues and the report FIFO repeat here with them.
+# Long-packet, hit-order, hit-request and stream runs
+# The 70,000-byte packet of offset_wrap, the 41,105 bytes of long_hold and the 163
+# configuration writes of hit_order take about 25 s, 20 s and 4 s to simulate, more than the
+# main bench's 40 s budget leaves, so they run only with the coverage and mutant checks. The
+# hit checker binds to the spine's crossbar and the stream check to the spine itself, which a
+# netlist no longer has, so the runs that fill the crossbar's queues and the report FIFO
+# repeat here with them.
 [[extra_bench]]
 top = "rem_slice_tb"
 files = ["tb/rem_tb_pkg.sv", "tb/rem_slice_tb.sv", "tb/rem_hit_check.sv", "tb/rem_stream_check.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=offset_wrap", "+test=long_hold", "+test=backlog", "+test=drops", "+test=counters"]
+plusargs = ["+test=offset_wrap", "+test=long_hold", "+test=backlog", "+test=hit_order", "+test=drops", "+test=counters"]
 
 # Unread ports
 [[allow]]

@@ -1341,6 +1341,7 @@ module rem_slice_tb;
       "random": build_random();
       "offset_wrap": build_offset_wrap();
       "long_hold": build_long_hold();
+      "hit_order": build_hit_order();
       "backlog": build_backlog();
       "throughput": build_throughput();
       default: fail($sformatf("unknown test %s", test_name));

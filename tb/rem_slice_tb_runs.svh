@@ -61,8 +61,10 @@
     cells = '{3, 61, 167, cells_per_cluster - 1};
     triggers = '{"L", "M", "N", "O"};
 
-    // Report rules ending in groups 0, 7, 20 and the last
+    // Report rules ending in groups 0, 7, 20 and the last, and in groups 18 and 6
     for (int c = 0; c < CLUSTERS; c++) void'(add_rule(c, cells[c], $sformatf("%c", triggers[c]), 16'h100 + c));
+    void'(add_rule(0, 151, "A", 16'h104));
+    void'(add_rule(3, 53, "B", 16'h105));
 
     // Suffix rules below their prefixes in one group
     add_counter_pair(0, 16, "S", 17, "P", 16'h200, 9'h005, 1, 100);
@@ -74,6 +76,8 @@
       add_latency(7, triggers[c], -1, 0, cells[c], 7, $sformatf("report cluster %0d", c));
     end
     add_latency(3, "L", -1, 0, cells[0], 7, "report cluster 0");
+    add_latency(2, "A", -1, 0, 151, 7, "report cluster 0 group 18");
+    add_latency(6, "B", -1, 0, 53, 7, "report cluster 3 group 6");
     add_latency(5, "S", 0, "P", 16, 11, "suffix cluster 0");
     add_latency(1, "S", 0, "P", 16, 11, "suffix cluster 0 after adjacent prefix");
     add_latency(7, "U", 2, "V", 96, 11, "suffix cluster 1");
@@ -732,6 +736,13 @@
 
   function automatic void build_long_hold();
     do_case("long_hold");
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // End cells of one group on one byte
+
+  function automatic void build_hit_order();
+    do_case("hit_order");
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -607,6 +607,74 @@ def case_hit_ready(cells):
     return case
 
 
+# Several end cells of one group on one byte
+
+def case_hit_order(cells):
+    case = Case("hit_order", "every single end cell, pairs and triples of end cells in one group on one byte, suffix "
+                "ends ahead of a report end, and a held prefix one group before its suffix on one byte", cells)
+    rule_set = rules.RuleSet(cells)
+    rule = 0x0D00
+
+    def add(pattern, cluster, cell, suffix=False):
+        nonlocal rule
+        rule_set.add(pattern, rule, cluster=cluster, cell=cell)
+        if suffix:
+            rule_set.clusters[cluster].words[cell] |= rm.CELL_SUFFIX
+        rule += 1
+
+    # Single end cells at every position, with the suffix flag on report rules so that the suffix pick decides
+    for cluster, group, letters in ((0, 8, "abcdefgh"), (2, 6, "hijklmno")):
+        for j, letter in enumerate(letters):
+            add(letter, cluster, 8 * group + j, suffix=True)
+
+    # Class end cells that match every letter of the later literal end cells: pairs, or triples with two class cells
+    for cluster, class_cells, first_literal, letters in ((0, (168,), 169, "ijklmno"), (1, (97,), 99, "ijklm"),
+                                                         (1, (104,), 105, "abcdefg"), (2, (136, 137), 138, "abcdef")):
+        for cell in class_cells:
+            add(f"[{letters}]", cluster, cell)
+        for k, letter in enumerate(letters):
+            add(letter, cluster, first_literal + k)
+
+    # Two suffix ends and a report end in one group
+    add("z", 3, 48)
+    rule_set.add("a.{0,3}z", 0x0D80, cluster=3, cell=49)
+    rule_set.add("b.{0,3}z", 0x0D81, cluster=3, cell=51)
+
+    # A held prefix in group 2 whose suffix ends in group 3
+    rule_set.add("q.{4,4}q", 0x0D82, cluster=2, cell=23)
+    words = rule_set.clusters[2].words
+    if not (words[23] & rm.CELL_HOLD and words[24] & rm.CELL_SUFFIX):
+        raise AssertionError("q.{4,4}q must hold its prefix in group 2 for its suffix in group 3")
+    case.note("configuration")
+    case.load(rule_set, alphabet_of("abcdefghijklmnoqxz"))
+
+    # A letter gives up to five reports, so each goes alone and the report FIFO drains before the next
+    case.note("each letter: one suffix end in groups 8 and 6, a pair or a triple in groups 21, 12, 13 and 17")
+    for number, letter in enumerate("abcdefghijklmno"):
+        case.packet(letter, 0x0D40 + number)
+        case.idle(8)
+    case.drain()
+
+    case.note("two suffix ends and a report end in group 6 on z: the report hit is the third and is dropped")
+    case.packet("abz", 0x0D31, keeps=[0x01], gaps={0: 8, 1: 8})
+    case.packet("z", 0x0D32)
+    require(case, (0x0D31, 0x0D80, 2))
+    require(case, (0x0D31, 0x0D81, 2))
+    forbid(case, 0x0D32)
+
+    case.note("q at 10, 15 and 20: the suffix on 20 must reach the bank ahead of the held prefix of its byte")
+    case.packet("x" * 10 + "q" + "x" * 4 + "q" + "x" * 4 + "q", 0x0D33)
+    require(case, (0x0D33, 0x0D82, 15))
+    require(case, (0x0D33, 0x0D82, 20))
+    case.drain()
+
+    for cluster in range(rm.CLUSTERS):
+        case.expect_count(rm.status_address(cluster, rm.STATUS_THIRD_HIT_DROPS))
+    if [cluster.third_hit_drops for cluster in case.model.clusters] != [0, 0, 8, 2]:
+        raise AssertionError(f"{case.name}: only the triples of group 17 and the report ends on z are dropped")
+    return case
+
+
 # Offsets in a long packet
 
 def case_offset_wrap(cells):
@@ -649,12 +717,17 @@ def case_offset_wrap(cells):
 
 def case_long_hold(cells):
     case = Case("long_hold", "a 41,101-byte packet: a pair 30,000 bytes apart is reported although report_ready "
-                "is held low for 13,400 cycles just after its suffix", cells)
+                "is held low for 13,400 cycles just after its suffix; the packet before it keeps its prefix", cells)
     rule_set = rules.RuleSet(cells)
     rule_set.add("P.{29990,30010}Q", 0x0C01, cluster=0, counter=(1 << 7) | 5)
     rule_set.add("M.{0,60}N", 0x0C03, cluster=1, counter=(1 << 7) | 6)
+    rule_set.add("c.{0,8}d", 0x0C05, cluster=2, counter=(0 << 7) | 7)
     case.note("configuration")
-    case.load(rule_set, alphabet_of("MNPQx"))
+    case.load(rule_set, alphabet_of("MNPQcdx"))
+
+    # Packet 0 leaves a prefix at offset 0 in bank 0, which the long packet must not expire
+    case.note("prefix c at offset 0 of packet 0")
+    case.packet("c", 0x0C0F)
 
     # Sixteen suffix matches of bank 1 fill the report FIFO, the output register and the bank's result queue
     payload = bytearray(b"x" * 41101)
@@ -676,6 +749,14 @@ def case_long_hold(cells):
         raise AssertionError(f"{case.name}: the 16 N and the long pair must report")
     for cluster in (0, 1):
         case.expect_count(rm.status_address(cluster, rm.STATUS_QUEUE_DROPS))
+
+    # Only offsets of the issued packet expire, so packet 0's entry still pairs once its number comes back
+    case.note("a sweep after the long packet, then packet number 0 again with d at offset 2")
+    case.idle(2500)
+    case.write(rm.ADDR_PACKET_NUMBER, 0)
+    case.packet("xxd", 0x0C11)
+    require(case, (0x0C11, 0x0C05, 2))
+    case.drain()
     return case
 
 
@@ -1003,8 +1084,8 @@ def case_workload(cells, seed=11):
     return case
 
 
-BUILDERS = [case_operators, case_gaps, case_counters, case_placement, case_hit_ready, case_offset_wrap,
-            case_long_hold, case_config, case_random, case_workload]
+BUILDERS = [case_operators, case_gaps, case_counters, case_placement, case_hit_ready, case_hit_order,
+            case_offset_wrap, case_long_hold, case_config, case_random, case_workload]
 
 
 def generate(folder, cells):
