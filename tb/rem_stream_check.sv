@@ -1,7 +1,8 @@
-// Stream throttle and request lag checker
+// Stream, request lag and idle checker at the spine
 
 module rem_stream_check #(
-  parameter int LAG_LIMIT = 1024
+  parameter int LAG_LIMIT = 1024,
+  parameter int QUIET_CYCLES = 64
 ) (
   input logic             clk,
   input logic             rst_n,
@@ -11,7 +12,11 @@ module rem_stream_check #(
   input logic [15:0]      issued_offset,
   input logic [3:0]       bank_valid,
   input logic [3:0][30:0] bank_packet,
-  input logic [3:0][15:0] bank_offset
+  input logic [3:0][15:0] bank_offset,
+  input logic [3:0]       slot_valid,
+  input logic [3:0]       hit_valid,
+  input logic [3:0]       hit_ready,
+  input logic [3:0]       hit_busy
 );
 
   bit armed = 0;
@@ -20,11 +25,14 @@ module rem_stream_check #(
   longint unsigned requests = 0;
   longint unsigned full_cycles = 0;
   longint unsigned full_runs = 0;
+  int quiet[4] = '{0, 0, 0, 0};
+  int idle_checks = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       armed = 1;
       full_seen = 0;
+      quiet = '{0, 0, 0, 0};
     end else if (armed) begin
 
       // Check the stream against the FIFO state registered at the last edge
@@ -48,6 +56,24 @@ module rem_stream_check #(
         end
       end
 
+      // A cluster that took no slot and sent no hit for a while, with hit_ready high, holds nothing
+      for (int c = 0; c < 4; c++) begin
+        if (slot_valid[c] || hit_valid[c] || !hit_ready[c]) begin
+          quiet[c] = 0;
+        end else if (quiet[c] < QUIET_CYCLES) begin
+          quiet[c]++;
+          if (quiet[c] == QUIET_CYCLES) begin
+            idle_checks++;
+            if (hit_busy[c])
+              $error("stream check: cluster %0d holds hit_busy high after %0d cycles without a slot or a hit",
+                     c, QUIET_CYCLES);
+          end
+        end else if (hit_busy[c]) begin
+          $error("stream check: cluster %0d raised hit_busy without a slot or a hit", c);
+          quiet[c] = 0;
+        end
+      end
+
       if (report_full && !full_seen) full_runs++;
       if (report_full) full_cycles++;
       full_seen = report_full;
@@ -56,8 +82,8 @@ module rem_stream_check #(
 
   final begin
     if (armed)
-      $display("stream check: %0d requests in the issued packet, largest lag %0d bytes; report FIFO full %0d times for %0d cycles",
-               requests, largest_lag, full_runs, full_cycles);
+      $display("stream check: %0d requests in the issued packet, largest lag %0d bytes; report FIFO full %0d times for %0d cycles; %0d idle checks",
+               requests, largest_lag, full_runs, full_cycles, idle_checks);
   end
 
 endmodule
@@ -71,5 +97,9 @@ bind rem_slice rem_stream_check u_stream_check (
   .issued_offset (issued_offset),
   .bank_valid    (bank_valid),
   .bank_packet   (bank_packet),
-  .bank_offset   (bank_offset)
+  .bank_offset   (bank_offset),
+  .slot_valid    (port_valid),
+  .hit_valid     (cluster_hit_valid),
+  .hit_ready     (hit_ready),
+  .hit_busy      (cluster_hit_busy)
 );

@@ -621,6 +621,7 @@ def case_hit_order(cells):
         if suffix:
             rule_set.clusters[cluster].words[cell] |= rm.CELL_SUFFIX
         rule += 1
+        return rule - 1
 
     # Single end cells at every position, with the suffix flag on report rules so that the suffix pick decides
     for cluster, group, letters in ((0, 8, "abcdefgh"), (2, 6, "hijklmno")):
@@ -640,13 +641,25 @@ def case_hit_order(cells):
     rule_set.add("a.{0,3}z", 0x0D80, cluster=3, cell=49)
     rule_set.add("b.{0,3}z", 0x0D81, cluster=3, cell=51)
 
-    # A held prefix in group 2 whose suffix ends in group 3
-    rule_set.add("q.{4,4}q", 0x0D82, cluster=2, cell=23)
-    words = rule_set.clusters[2].words
-    if not (words[23] & rm.CELL_HOLD and words[24] & rm.CELL_SUFFIX):
-        raise AssertionError("q.{4,4}q must hold its prefix in group 2 for its suffix in group 3")
+    # A suffix end and a report end in one group
+    other_end = add("E", 3, 16)
+    suffix_end = add("E", 3, 17, suffix=True)
+
+    # Prefix and suffix on one byte: held from the last cell of a group to the first of the next, in one group,
+    # and held from cells 102 and 178 to a suffix end in a later group
+    pairs = (("q.{4,4}q", 2, 23), ("r.{4,4}r", 0, 31), ("s.{4,4}s", 1, 55), ("t.{4,4}t", 1, 63),
+             ("u.{4,4}u", 1, 87), ("w.{4,4}w", 0, 112), ("p.{3,3}vp", 3, 102), ("y.{1,1}GHIJKy", 3, 178))
+    for number, (pattern, cluster, cell) in enumerate(pairs):
+        prefix, suffix = rule_set.add(pattern, 0x0D82 + number, cluster=cluster, cell=cell)
+        held = prefix.end_cells[0] // 8 < suffix.end_cells[0] // 8
+        if bool(rule_set.clusters[cluster].words[prefix.end_cells[0]] & rm.CELL_HOLD) != held or held == (cell == 112):
+            raise AssertionError(f"{pattern} at cell {cell} must {'not ' if cell == 112 else ''}hold its prefix")
+
+    # A report end in group 1 and a prefix end in group 4 on one byte, so the prefix hit goes into the second field
+    follower = add("K", 0, 8)
+    rule_set.add("K.{0,3}L", 0x0D8A, cluster=0, cell=35)
     case.note("configuration")
-    case.load(rule_set, alphabet_of("abcdefghijklmnoqxz"))
+    case.load(rule_set, alphabet_of("abcdefghijklmnopqrstuvwxyzEGHIJKL"))
 
     # A letter gives up to five reports, so each goes alone and the report FIFO drains before the next
     case.note("each letter: one suffix end in groups 8 and 6, a pair or a triple in groups 21, 12, 13 and 17")
@@ -662,10 +675,28 @@ def case_hit_order(cells):
     require(case, (0x0D31, 0x0D81, 2))
     forbid(case, 0x0D32)
 
-    case.note("q at 10, 15 and 20: the suffix on 20 must reach the bank ahead of the held prefix of its byte")
-    case.packet("x" * 10 + "q" + "x" * 4 + "q" + "x" * 4 + "q", 0x0D33)
-    require(case, (0x0D33, 0x0D82, 15))
-    require(case, (0x0D33, 0x0D82, 20))
+    case.note("KxL: the prefix hit written behind the report hit of its byte must reach the bank before the suffix")
+    case.packet("KxL", 0x0D35)
+    require(case, (0x0D35, follower, 0))
+    require(case, (0x0D35, 0x0D8A, 2))
+
+    case.note("E: a suffix end and a report end of group 2, both reported")
+    case.packet("E", 0x0D34)
+    require(case, (0x0D34, other_end, 0))
+    require(case, (0x0D34, suffix_end, 0))
+
+    # The prefix ends at 10, 15 and 20 and the suffix at 15 and 20, and only the middle prefix is in range at 20
+    case.note("prefix ends 5 or 7 apart: the suffix on the last must reach the bank ahead of the prefix of its byte")
+    for number, (pattern, cluster, cell) in enumerate(pairs):
+        prefix, low, high, suffix = rules.split_bounded(pattern)
+        step = low + len(suffix)
+        payload = bytearray(b"x" * (10 + 2 * step + 1))
+        for end in (10, 10 + step, 10 + 2 * step):
+            payload[end - len(suffix) + 1:end + 1] = suffix.encode()
+        case.packet(bytes(payload), 0x0D50 + number)
+        require(case, (0x0D50 + number, 0x0D82 + number, 10 + step))
+        require(case, (0x0D50 + number, 0x0D82 + number, 10 + 2 * step))
+        case.idle(8)
     case.drain()
 
     for cluster in range(rm.CLUSTERS):
