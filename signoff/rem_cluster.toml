@@ -35,7 +35,7 @@ name = "fakeram7_256x32"
 name = "fakeram7_256x34"
 
 # Hit-order and queue runs
-# The 163 configuration writes of hit_order take about 4 s to simulate, more than the main
+# The 260 configuration writes of hit_order take about 5 s to simulate, more than the main
 # bench's 40 s budget leaves, so it runs only with the coverage and mutant checks. The runs
 # that fill the hit queue and the spine's queues repeat here with the hit checker and the
 # stream check, which bind inside the spine.

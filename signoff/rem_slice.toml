@@ -203,8 +203,8 @@ name = "fakeram7_256x32"
 name = "fakeram7_256x34"
 
 # Long-packet, hit-order, hit-request and stream runs
-# The 70,000-byte packet of offset_wrap, the 41,105 bytes of long_hold and the 163
-# configuration writes of hit_order take about 25 s, 20 s and 4 s to simulate, more than the
+# The 70,000-byte packet of offset_wrap, the 41,105 bytes of long_hold and the 260
+# configuration writes of hit_order take about 25 s, 20 s and 5 s to simulate, more than the
 # main bench's 40 s budget leaves, so they run only with the coverage and mutant checks. The
 # hit checker binds to the spine's crossbar and the stream check to the spine itself, which a
 # netlist no longer has, so the runs that fill the crossbar's queues and the report FIFO
