@@ -61,8 +61,10 @@
     cells = '{3, 61, 167, cells_per_cluster - 1};
     triggers = '{"L", "M", "N", "O"};
 
-    // Report rules ending in groups 0, 7, 20 and the last
+    // Report rules ending in groups 0, 7, 20 and the last, and in groups 18 and 6
     for (int c = 0; c < CLUSTERS; c++) void'(add_rule(c, cells[c], $sformatf("%c", triggers[c]), 16'h100 + c));
+    void'(add_rule(0, 151, "A", 16'h104));
+    void'(add_rule(3, 53, "B", 16'h105));
 
     // Suffix rules below their prefixes in one group
     add_counter_pair(0, 16, "S", 17, "P", 16'h200, 9'h005, 1, 100);
@@ -74,6 +76,8 @@
       add_latency(7, triggers[c], -1, 0, cells[c], 7, $sformatf("report cluster %0d", c));
     end
     add_latency(3, "L", -1, 0, cells[0], 7, "report cluster 0");
+    add_latency(2, "A", -1, 0, 151, 7, "report cluster 0 group 18");
+    add_latency(6, "B", -1, 0, 53, 7, "report cluster 3 group 6");
     add_latency(5, "S", 0, "P", 16, 11, "suffix cluster 0");
     add_latency(1, "S", 0, "P", 16, 11, "suffix cluster 0 after adjacent prefix");
     add_latency(7, "U", 2, "V", 96, 11, "suffix cluster 1");
@@ -369,6 +373,24 @@
     do_check(status_addr(0, STATUS_QUEUE_DROPS), '1, 0, "(QUEUE_DROPS cleared)");
     sled(200, READY_ALWAYS, MODE_FULL, "sled");
     do_write(status_addr(0, STATUS_QUEUE_DROPS), 0);
+    unload_rules();
+
+    // Twelve reports held at the port fill the report FIFO, which must stop payload without hits
+    void'(add_rule(2, 64, "K", 16'h0650));
+    do_ready(READY_LOW);
+    send_text("xKKKKKKKKKKKKx", 16'h0651);
+    begin
+      byte_queue_t payload;
+      for (int i = 0; i < 320; i++) payload.push_back("y");
+      send_bytes(payload, 16'h0652);
+    end
+    do_delay(200);
+    do_check(ADDR_STATUS, 32'h7, 32'h2, "(THROTTLED with the report FIFO full)", 1);
+    do_expect_held(600, "reports held at the port");
+    do_ready(READY_ALWAYS, 50, 1);
+    do_drain(3000, "reports held at the port");
+    do_check(ADDR_STATUS, 32'h7, 32'h4, "(not THROTTLED once drained)");
+    do_check(status_addr(2, STATUS_QUEUE_DROPS), '1, 0, "(QUEUE_DROPS 2 after the held reports)");
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -710,4 +732,31 @@
 
   function automatic void build_offset_wrap();
     do_case("offset_wrap");
+  endfunction
+
+  function automatic void build_long_hold();
+    do_case("long_hold");
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // End cells of one group on one byte
+
+  function automatic void build_hit_order();
+    do_case("hit_order");
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Counter and report traffic in every cluster under a slow report port
+
+  function automatic void build_backlog();
+    string alphabet = "psturxxxxxxxxxxx";
+    add_counter_pair(0, 40, "s", 41, "p", 16'h0C00, 9'h001, 1, 4000);
+    add_counter_pair(1, 80, "t", 81, "p", 16'h0C02, 9'h002, 1, 4000);
+    add_counter_pair(3, 8, "u", 9, "p", 16'h0C04, 9'h003, 1, 4000);
+    void'(add_rule(2, 16, "r", 16'h0C06));
+    do_ready(16);
+    for (int p = 0; p < 3; p++) send_text(random_text(alphabet, 1000), 16'h0C10 + p);
+    do_drain(60000, "backlog");
+    do_ready(READY_ALWAYS);
+    do_check_counters("backlog");
   endfunction

@@ -29,6 +29,9 @@ OP_DRAIN = 0x07
 OP_READY_PATTERN = 0x08
 OP_EXPECT_COUNT = 0x09
 OP_APB_WRITE_ERR = 0x0A
+OP_DELAY = 0x0B
+OP_READY_NOW = 0x0C
+OP_EXPECT_HELD = 0x0D
 OP_END = 0xFF
 
 # Rough core cycles per operation, for the size estimate only
@@ -160,9 +163,18 @@ class Case:
         self._word(OP_IDLE, cycles)
         self.cycles += cycles
 
-    def ready_pattern(self, duty):
+    def ready_pattern(self, duty, now=False):
         self.model.set_ready_duty(duty)
-        self._word(OP_READY_PATTERN, duty)
+        self._word(OP_READY_NOW if now else OP_READY_PATTERN, duty)
+
+    def delay(self, cycles):
+        """Wait while the beats already offered go on; the stream may be held, so the scrubber gets no sweep."""
+        self._word(OP_DELAY, cycles)
+        self.cycles += cycles
+
+    def expect_held(self, cycles):
+        self._word(OP_EXPECT_HELD, cycles, "s_axis_tready low, beats waiting")
+        self.cycles += cycles
 
     def hold_reports(self):
         self.model.set_ready_duty(-1)
@@ -170,14 +182,14 @@ class Case:
         self.held = ([cluster.hits for cluster in self.model.clusters],
                      (self.model.peak_cluster_backlog, self.model.peak_bank_backlog, self.model.peak_report_backlog))
 
-    def release_reports(self):
+    def release_reports(self, now=False):
         """Let report_ready rise and drain; the hit bound stands in for the backlog estimate."""
         hits, peaks = self.held
         for cluster, before in zip(self.model.clusters, hits):
             if cluster.hits - before > HELD_HITS:
                 raise rm.ModelError(f"{self.name}: {cluster.hits - before} hits in cluster {cluster.index} "
                                     f"while report_ready is held, more than {HELD_HITS}")
-        self.ready_pattern(0)
+        self.ready_pattern(0, now)
         model = self.model
         model.cluster_backlog = [0.0] * rm.CLUSTERS
         model.bank_backlog = [0.0] * rm.BANKS
@@ -595,6 +607,105 @@ def case_hit_ready(cells):
     return case
 
 
+# Several end cells of one group on one byte
+
+def case_hit_order(cells):
+    case = Case("hit_order", "every single end cell, pairs and triples of end cells in one group on one byte, suffix "
+                "ends ahead of a report end, and a held prefix one group before its suffix on one byte", cells)
+    rule_set = rules.RuleSet(cells)
+    rule = 0x0D00
+
+    def add(pattern, cluster, cell, suffix=False):
+        nonlocal rule
+        rule_set.add(pattern, rule, cluster=cluster, cell=cell)
+        if suffix:
+            rule_set.clusters[cluster].words[cell] |= rm.CELL_SUFFIX
+        rule += 1
+        return rule - 1
+
+    # Single end cells at every position, with the suffix flag on report rules so that the suffix pick decides
+    for cluster, group, letters in ((0, 8, "abcdefgh"), (2, 6, "hijklmno")):
+        for j, letter in enumerate(letters):
+            add(letter, cluster, 8 * group + j, suffix=True)
+
+    # Class end cells that match every letter of the later literal end cells: pairs, or triples with two class cells
+    for cluster, class_cells, first_literal, letters in ((0, (168,), 169, "ijklmno"), (1, (97,), 99, "ijklm"),
+                                                         (1, (104,), 105, "abcdefg"), (2, (136, 137), 138, "abcdef")):
+        for cell in class_cells:
+            add(f"[{letters}]", cluster, cell)
+        for k, letter in enumerate(letters):
+            add(letter, cluster, first_literal + k)
+
+    # Two suffix ends and a report end in one group
+    add("z", 3, 48)
+    rule_set.add("a.{0,3}z", 0x0D80, cluster=3, cell=49)
+    rule_set.add("b.{0,3}z", 0x0D81, cluster=3, cell=51)
+
+    # A suffix end and a report end in one group
+    other_end = add("E", 3, 16)
+    suffix_end = add("E", 3, 17, suffix=True)
+
+    # Prefix and suffix on one byte: held from the last cell of a group to the first of the next, in one group,
+    # and held from cells 102 and 178 to a suffix end in a later group
+    pairs = (("q.{4,4}q", 2, 23), ("r.{4,4}r", 0, 31), ("s.{4,4}s", 1, 55), ("t.{4,4}t", 1, 63),
+             ("u.{4,4}u", 1, 87), ("w.{4,4}w", 0, 112), ("p.{3,3}vp", 3, 102), ("y.{1,1}GHIJKy", 3, 178))
+    for number, (pattern, cluster, cell) in enumerate(pairs):
+        prefix, suffix = rule_set.add(pattern, 0x0D82 + number, cluster=cluster, cell=cell)
+        held = prefix.end_cells[0] // 8 < suffix.end_cells[0] // 8
+        if bool(rule_set.clusters[cluster].words[prefix.end_cells[0]] & rm.CELL_HOLD) != held or held == (cell == 112):
+            raise AssertionError(f"{pattern} at cell {cell} must {'not ' if cell == 112 else ''}hold its prefix")
+
+    # A report end in group 1 and a prefix end in group 4 on one byte, so the prefix hit goes into the second field
+    follower = add("K", 0, 8)
+    rule_set.add("K.{0,3}L", 0x0D8A, cluster=0, cell=35)
+    case.note("configuration")
+    case.load(rule_set, alphabet_of("abcdefghijklmnopqrstuvwxyzEGHIJKL"))
+
+    # A letter gives up to five reports, so each goes alone and the report FIFO drains before the next
+    case.note("each letter: one suffix end in groups 8 and 6, a pair or a triple in groups 21, 12, 13 and 17")
+    for number, letter in enumerate("abcdefghijklmno"):
+        case.packet(letter, 0x0D40 + number)
+        case.idle(8)
+    case.drain()
+
+    case.note("two suffix ends and a report end in group 6 on z: the report hit is the third and is dropped")
+    case.packet("abz", 0x0D31, keeps=[0x01], gaps={0: 8, 1: 8})
+    case.packet("z", 0x0D32)
+    require(case, (0x0D31, 0x0D80, 2))
+    require(case, (0x0D31, 0x0D81, 2))
+    forbid(case, 0x0D32)
+
+    case.note("KxL: the prefix hit written behind the report hit of its byte must reach the bank before the suffix")
+    case.packet("KxL", 0x0D35)
+    require(case, (0x0D35, follower, 0))
+    require(case, (0x0D35, 0x0D8A, 2))
+
+    case.note("E: a suffix end and a report end of group 2, both reported")
+    case.packet("E", 0x0D34)
+    require(case, (0x0D34, other_end, 0))
+    require(case, (0x0D34, suffix_end, 0))
+
+    # The prefix ends at 10, 15 and 20 and the suffix at 15 and 20, and only the middle prefix is in range at 20
+    case.note("prefix ends 5 or 7 apart: the suffix on the last must reach the bank ahead of the prefix of its byte")
+    for number, (pattern, cluster, cell) in enumerate(pairs):
+        prefix, low, high, suffix = rules.split_bounded(pattern)
+        step = low + len(suffix)
+        payload = bytearray(b"x" * (10 + 2 * step + 1))
+        for end in (10, 10 + step, 10 + 2 * step):
+            payload[end - len(suffix) + 1:end + 1] = suffix.encode()
+        case.packet(bytes(payload), 0x0D50 + number)
+        require(case, (0x0D50 + number, 0x0D82 + number, 10 + step))
+        require(case, (0x0D50 + number, 0x0D82 + number, 10 + 2 * step))
+        case.idle(8)
+    case.drain()
+
+    for cluster in range(rm.CLUSTERS):
+        case.expect_count(rm.status_address(cluster, rm.STATUS_THIRD_HIT_DROPS))
+    if [cluster.third_hit_drops for cluster in case.model.clusters] != [0, 0, 8, 2]:
+        raise AssertionError(f"{case.name}: only the triples of group 17 and the report ends on z are dropped")
+    return case
+
+
 # Offsets in a long packet
 
 def case_offset_wrap(cells):
@@ -629,6 +740,53 @@ def case_offset_wrap(cells):
     require(case, (0x0041, 0x0402, 4))
     require(case, (0x0041, 0x0402, 10))
     require(case, (0x0042, 0x0402, 0))
+    case.drain()
+    return case
+
+
+# A long pair behind a held report port
+
+def case_long_hold(cells):
+    case = Case("long_hold", "a 41,101-byte packet: a pair 30,000 bytes apart is reported although report_ready "
+                "is held low for 13,400 cycles just after its suffix; the packet before it keeps its prefix", cells)
+    rule_set = rules.RuleSet(cells)
+    rule_set.add("P.{29990,30010}Q", 0x0C01, cluster=0, counter=(1 << 7) | 5)
+    rule_set.add("M.{0,60}N", 0x0C03, cluster=1, counter=(1 << 7) | 6)
+    rule_set.add("c.{0,8}d", 0x0C05, cluster=2, counter=(0 << 7) | 7)
+    case.note("configuration")
+    case.load(rule_set, alphabet_of("MNPQcdx"))
+
+    # Packet 0 leaves a prefix at offset 0 in bank 0, which the long packet must not expire
+    case.note("prefix c at offset 0 of packet 0")
+    case.packet("c", 0x0C0F)
+
+    # Sixteen suffix matches of bank 1 fill the report FIFO, the output register and the bank's result queue
+    payload = bytearray(b"x" * 41101)
+    payload[100] = ord("P")
+    payload[30040] = ord("M")
+    payload[30041:30057] = b"N" * 16
+    payload[30100] = ord("Q")
+    head = 30000
+    case.note("prefix P at 100 with report_ready high")
+    case.packet(bytes(payload[:head]), 0x0C10, last=False)
+    case.note("M, 16 N and the suffix Q at 30,100 behind a held report port, then 11,000 bytes without hits")
+    case.hold_reports()
+    case.packet(bytes(payload[head:]), 0x0C10)
+    require(case, (0x0C10, 0x0C01, 30100))
+    case.delay(400)
+    case.expect_held(13000)
+    case.release_reports(now=True)
+    if case.expected != 17:
+        raise AssertionError(f"{case.name}: the 16 N and the long pair must report")
+    for cluster in (0, 1):
+        case.expect_count(rm.status_address(cluster, rm.STATUS_QUEUE_DROPS))
+
+    # Only offsets of the issued packet expire, so packet 0's entry still pairs once its number comes back
+    case.note("a sweep after the long packet, then packet number 0 again with d at offset 2")
+    case.idle(2500)
+    case.write(rm.ADDR_PACKET_NUMBER, 0)
+    case.packet("xxd", 0x0C11)
+    require(case, (0x0C11, 0x0C05, 2))
     case.drain()
     return case
 
@@ -957,8 +1115,8 @@ def case_workload(cells, seed=11):
     return case
 
 
-BUILDERS = [case_operators, case_gaps, case_counters, case_placement, case_hit_ready, case_offset_wrap,
-            case_config, case_random, case_workload]
+BUILDERS = [case_operators, case_gaps, case_counters, case_placement, case_hit_ready, case_hit_order,
+            case_offset_wrap, case_long_hold, case_config, case_random, case_workload]
 
 
 def generate(folder, cells):
