@@ -39,8 +39,8 @@ cluster-14 and slice-19 onwards of the current RTL.
 |---|---|---|---|
 | Throughput | at least 7,920 Mb/s | 7,998 Mb/s (workload); 8,000 Mb/s at one hit a byte from a rule ending before the last column | bench `workload` and `throughput` on the current RTL |
 | Rule-end hit to report port | at most 12 cycles | 11 (suffix), 7 (report) | bench `latency` |
-| Line and branch coverage | at least 90% | 99.3% and 99.0% (top), 98.2% and 96.4% (partition) | `signoff --only coverage` |
-| Mutants caught | 85% of all, 70% of control | 93.3% and 90% (top), 90% and 85% (partition) | CI `slice-function`, `cluster-function` |
+| Line and branch coverage | at least 90% | 98.9% and 98.7% (top), 97.3% and 95.6% (partition, cluster-16) | `signoff --only coverage` on the current RTL |
+| Mutants caught | 85% of all, 70% of control | top 93.3% and 90% on the current RTL with the new survivor tests; partition 73.3% and 55% against the bench before those tests, not yet measured after them | `signoff --only mutants` on the current RTL; cluster-16 |
 | Partition size | about 26,000 cells | 45,138 cells at `CELLS_PER_CLUSTER` = 192 (40,570 before the suffix and hold flags) | cluster-14 (cluster-05) |
 | Top's own size | about 15,000 cells (sign-off ceiling 30,000) | 26,521 cells | slice-11 |
 | Partition utilization at floorplan | 54%, 2.5:1 | 53.99%, 73.01 x 182.52 um | cluster-14 |
