@@ -648,7 +648,7 @@ def case_hit_order(cells):
     # Prefix and suffix on one byte: held from the last cell of a group to the first of the next, in one group,
     # and held from cells 102 and 178 to a suffix end in a later group
     pairs = (("q.{4,4}q", 2, 23), ("r.{4,4}r", 0, 31), ("s.{4,4}s", 1, 55), ("t.{4,4}t", 1, 63),
-             ("u.{4,4}u", 1, 87), ("w.{4,4}w", 0, 112), ("p.{3,3}vp", 3, 102), ("y.{1,1}GHIJKy", 3, 178))
+             ("u.{4,4}u", 2, 87), ("w.{4,4}w", 0, 112), ("p.{3,3}vp", 3, 102), ("y.{1,1}GHIJKy", 3, 178))
     for number, (pattern, cluster, cell) in enumerate(pairs):
         prefix, suffix = rule_set.add(pattern, 0x0D82 + number, cluster=cluster, cell=cell)
         held = prefix.end_cells[0] // 8 < suffix.end_cells[0] // 8
