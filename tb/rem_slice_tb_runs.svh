@@ -304,6 +304,8 @@
     int last = cells_per_cluster - 1;
     do_case("hit_ready");
     after_case();
+    do_case("hit_fields");
+    after_case();
 
     // Two end cells of the last group on one byte
     void'(add_rule(0, last - 7, "Z", 16'h0600));

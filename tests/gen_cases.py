@@ -706,6 +706,92 @@ def case_hit_order(cells):
     return case
 
 
+# Hit fields of a slot
+
+def case_hit_fields(cells):
+    case = Case("hit_fields", "pairs and triples of end cells in one group, a report taken in the cycle that a suffix of "
+                "its byte is written, and held prefixes on their suffix's byte", cells)
+    rule_set = rules.RuleSet(cells)
+    rule = 0x0E00
+
+    def add(pattern, cluster, cell, suffix=False):
+        nonlocal rule
+        rule_set.add(pattern, rule, cluster=cluster, cell=cell)
+        if suffix:
+            rule_set.clusters[cluster].words[cell] |= rm.CELL_SUFFIX
+        rule += 1
+        return rule - 1
+
+    # One letter a group in cluster 0, each giving the end cells listed by their place in the group
+    sets = (("a", 3, (0, 1, 6), True), ("b", 4, (2, 6), False), ("c", 5, (0, 1, 7), False),
+            ("e", 8, (2, 6), False), ("f", 9, (1, 3, 6), False))
+    for letter, group, places, suffix in sets:
+        for place in places:
+            add(letter, 0, 8 * group + place, suffix=suffix)
+
+    # A report end in group 6 is taken in the cycle that its byte meets a suffix end in group 7
+    report_end = add("d", 0, 48)
+    suffix_end = add("d", 0, 56, suffix=True)
+
+    # A report end and a suffix end in group 2
+    other_end = add("E", 1, 16)
+    suffix_pair = add("E", 1, 17, suffix=True)
+
+    # A report end in group 1 and a prefix end in group 4 on one byte
+    follower = add("K", 2, 8)
+    rule_set.add("K.{0,3}L", 0x0E40, cluster=2, cell=35)
+
+    # Prefix and suffix on one byte, held into groups 7, 8, 11 and 23, and within group 14. Keep the pairs
+    # of groups 7 and 8 alone in cluster 1, because a later suffix group would release a hit that group 8
+    # held by mistake, and the fault would not show.
+    pairs = (("s.{4,4}s", 1, 55), ("t.{4,4}t", 1, 63), ("u.{4,4}u", 2, 87), ("w.{4,4}w", 3, 112), ("p.{3,3}vp", 3, 102),
+             ("y.{1,1}MNOPQy", 3, 178))
+    for number, (pattern, cluster, cell) in enumerate(pairs):
+        prefix, suffix = rule_set.add(pattern, 0x0E41 + number, cluster=cluster, cell=cell)
+        held = prefix.end_cells[0] // 8 < suffix.end_cells[0] // 8
+        if bool(rule_set.clusters[cluster].words[prefix.end_cells[0]] & rm.CELL_HOLD) != held or held == (cell == 112):
+            raise AssertionError(f"{pattern} at cell {cell} must {'not ' if cell == 112 else ''}hold its prefix")
+    case.note("configuration")
+    case.load(rule_set, alphabet_of("abcdefEKLMNOPQstuvwpxy"))
+
+    case.note("one-byte packets: each letter gives two or three end cells of one group, or one each in groups 6 and 7")
+    for number, letter in enumerate("abcdef"):
+        case.packet(letter, 0x0E10 + number)
+        case.idle(8)
+    require(case, (0x0E13, report_end, 0))
+    require(case, (0x0E13, suffix_end, 0))
+
+    case.note("E: a report end and a suffix end of group 2, both reported")
+    case.packet("E", 0x0E16)
+    require(case, (0x0E16, other_end, 0))
+    require(case, (0x0E16, suffix_pair, 0))
+
+    case.note("KxL: the prefix hit written behind the report hit of its byte must reach the bank before the suffix")
+    case.packet("KxL", 0x0E17)
+    require(case, (0x0E17, follower, 0))
+    require(case, (0x0E17, 0x0E40, 2))
+    case.drain()
+
+    # The prefix ends at 10, 15 and 20 and the suffix at 15 and 20, and only the middle prefix is in range at 20
+    case.note("prefix ends 5 or 7 apart: the suffix on the last must reach the bank ahead of the prefix of its byte")
+    for number, (pattern, cluster, cell) in enumerate(pairs):
+        prefix, low, high, suffix = rules.split_bounded(pattern)
+        step = low + len(suffix)
+        payload = bytearray(b"x" * (10 + 2 * step + 1))
+        for end in (10, 10 + step, 10 + 2 * step):
+            payload[end - len(suffix) + 1:end + 1] = suffix.encode()
+        case.packet(bytes(payload), 0x0E20 + number)
+        require(case, (0x0E20 + number, 0x0E41 + number, 10 + step))
+        require(case, (0x0E20 + number, 0x0E41 + number, 10 + 2 * step))
+        case.idle(8)
+    case.drain()
+
+    case.expect_count(rm.status_address(0, rm.STATUS_THIRD_HIT_DROPS))
+    if [cluster.third_hit_drops for cluster in case.model.clusters] != [3, 0, 0, 0]:
+        raise AssertionError(f"{case.name}: only the triples of groups 3, 5 and 9 drop a hit")
+    return case
+
+
 # Offsets in a long packet
 
 def case_offset_wrap(cells):
@@ -1116,6 +1202,7 @@ def case_workload(cells, seed=11):
 
 
 BUILDERS = [case_operators, case_gaps, case_counters, case_placement, case_hit_ready, case_hit_order,
+            case_hit_fields,
             case_offset_wrap, case_long_hold, case_config, case_random, case_workload]
 
 
