@@ -661,6 +661,20 @@
     send_text("cfg kat", 16'h0957);
     do_drain(1000, "action none");
     do_check_counters("action none");
+
+    // Rewrite cell 119 in mid-stream. The byte just ahead of the write slot is in group 15 at
+    // the time, and its cell 120 must still see cell 119 enabled and not skippable.
+    do_write(cell_addr(0, 119), cell_word("z", 0, QUANT_ONE, 1, 0, 1));
+    do_write(cell_addr(0, 120), cell_word("c", 0, QUANT_ONE, 0, 1, 1));
+    do_write(action_addr(0, 120), action_word(ACTION_REPORT, 0, 16'h0958));
+    begin
+      byte_queue_t payload;
+      for (int i = 0; i < 240; i++) payload.push_back("c");
+      send_bytes(payload, 16'h0959);
+    end
+    do_delay(40);
+    do_write(cell_addr(0, 119), cell_word("z", 0, QUANT_OPTIONAL, 1, 0, 0), 1);
+    do_drain(1000, "cell 119 rewritten behind a byte");
   endfunction
 
   // ---------------------------------------------------------------------------
