@@ -69,6 +69,15 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=hit_order", "+test=backlog", "+test=drops", "+test=counters"]
 
+# Bubbles and hit_busy at the cluster ports
+# The top never sends a slot of kind 3 and keeps hit_busy off its ports, so only a bench of the
+# cluster alone can offer the bubble and watch hit_busy fall.
+[[extra_bench]]
+top = "rem_cluster_tb"
+files = ["tb/rem_cluster_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bubble"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
