@@ -118,6 +118,10 @@ about 140 cycles for a cell access and 100 for any other APB access.
      - With ``report_ready`` held low, 23 suffix matches in a row in cluster 1 fill the report FIFO and the bank, then the top's input queue for that cluster up to its ``hit_ready`` limit, and the rest waits in the cluster. Then 20 report hits in a row fill its report queue, and a last burst sends suffix matches of clusters 1 and 2 to one bank. Every report must arrive exactly once after ``report_ready`` rises, with no queue drop.
      - 110
      - 3,300
+   * - ``hit_fields``
+     - One-byte packets whose end cells in cluster 0 are pairs or triples of one group: cells 0, 1 and 6 of group 3 with the suffix flag, 2 and 6 of groups 4 and 8, 0, 1 and 7 of group 5, and 1, 3 and 6 of group 9. The third of a triple is dropped and counted. A report end in group 6 and a suffix end in group 7 match one byte, and the eject tree takes the report hit in the cycle that the suffix hit is written, so the report must arrive once. A report end and a suffix end in group 2, and ``KxL`` with the prefix hit written behind the report hit of its byte. Prefix and suffix rules that end on one byte are held into groups 7, 8, 11 and 23 or share group 14, with prefix ends 5 or 7 bytes apart so that only the middle prefix is in range at the last suffix. The pairs that end in groups 7 and 8 are alone in cluster 1, because a later suffix group would release a hit that group 8 held by mistake.
+     - 160
+     - 9,900
    * - ``offset_wrap``
      - One packet of 70,000 bytes. The prefix of ``ab.{8,198}cd`` (bounds 10 to 200) ends at offset 100 only, and its suffix ends at 65,656, which is 20 back modulo 65,536, so only the scrubber's offset expiry keeps it from being reported. ``ef.{0,8}gh`` pairs across the offset wrap (reported at offset 1) and ``ab`` and ``cd`` pair again near the end of the packet (reported at offset 4,414). Its simulation takes about 25 s, more than the 40 s budget of the main runs leaves, so it runs as an extra bench of the ``rem_slice`` coverage and mutant checks and not among the main runs.
      - 8,780
@@ -199,11 +203,11 @@ checker (``tb/rem_hit_check.sv``) bound to the spine's crossbar.
    * - ``counters``
      - The ``counters`` and ``placement`` cases, then back-to-back requests to one entry, clears, a pair across clusters and bank results under back-pressure.
    * - ``drops``
-     - The ``hit_ready`` case, then two and three hits of a byte and the NOP sled against the last group, with reports plus counted drops equal to the hits.
+     - The ``hit_ready`` and ``hit_fields`` cases, then two and three hits of a byte and the NOP sled against the last group, with reports plus counted drops equal to the hits.
    * - ``core_reset``, ``apb_reset``
      - Each reset alone, idle, in mid-traffic and during an access, and an access or beat in the first cycle after it.
    * - ``config``
-     - The ``config`` case, then rewrites in mid-packet and configuration during traffic.
+     - The ``config`` case, then rewrites in mid-packet and configuration during traffic. Last, cell 119 is disabled and made optional in the middle of a 240-byte stream. The byte just ahead of the write slot is in group 15 at that time, and its cell 120 must not see the new word, so no report may arrive.
    * - ``random``
      - The ``random`` case, then random rules under random back-pressure.
    * - ``throughput``
@@ -221,6 +225,59 @@ it cannot run on a netlist, so it is not among the main runs. On a copy of the
 RTL whose ``hit_ready`` ignored the input queue, a burst of 80 suffix matches
 gave "cluster 1 has 9 counter requests waiting, more than the 8-entry input
 queue". That burst exceeds the 24-hit bound above, so it is not a case.
+
+Mutants of the partition
+------------------------
+
+You run the partition's mutant check with ``signoff run signoff/rem_cluster.toml
+--only lock,design,bench,mutants``. It draws 30 mutants over all modules and
+20 in control logic. At a release only the main runs of
+``designs/rem_cluster.json`` count, so the ``hit_fields`` case and the rewrite
+of cell 119 in ``config`` are placed among them. The extra benches of the
+partition add ``hit_order``, ``backlog``, ``drops`` and ``counters`` with the
+hit checker and the stream check bound to the spine, and the cluster bench
+(``tb/rem_cluster_tb.sv``, run ``bubble``). The cluster bench drives the ports
+of one cluster with every cell disabled. Eight slots of kind 3 must leave
+``hit_busy`` low and get no answer, ``hit_busy`` must be low at idle, and it
+must fall after eight byte slots have left the array.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Benches
+     - All (bar 85%)
+     - Control (bar 70%)
+   * - Main runs, before ``hit_fields``
+     - 22 of 30 (73.3%)
+     - 11 of 20 (55.0%)
+   * - Main runs
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90.0%)
+   * - With the extra benches, before ``hit_fields``
+     - 27 of 30 (90.0%)
+     - 14 of 20 (70.0%)
+   * - With the extra benches
+     - 30 of 30
+     - 20 of 20
+
+The main runs leave three survivors. Their effect cannot reach the ports of
+the top, so no run through the top can catch them.
+
+.. list-table:: Survivors of the main runs
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - ``rem_cluster.sv:89``, a slot of kind 3 taken as valid
+     - The top never sends a slot of kind 3. The cluster bench catches it.
+   * - ``rem_match_group.sv:415``, ``busy`` of group 13 stuck at 1
+     - Only ``hit_busy`` changes, which keeps the cluster clock running and is
+       not seen at the top's ports. The stream check (``backlog``) and the
+       cluster bench catch it.
+   * - ``rem_cluster.sv:519``, ``|column_valid`` inverted in ``busy_q``
+     - As above.
 
 Results on the RTL before the flags
 -----------------------------------
