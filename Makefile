@@ -25,7 +25,7 @@ CLUSTER_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    CLUSTER_SCAN_FREE=1 $(CLUSTER_FLOW_ARGS)
 
 .PHONY: cluster-synth cluster-plan cluster-floorplan cluster-place cluster-check-place
-.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-gds cluster-abstract cluster-image
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-eco cluster-gds cluster-abstract cluster-image
 
 cluster-synth:
 	$(CLUSTER_FLOW) synth
@@ -65,10 +65,23 @@ cluster-route: cluster-grt
 cluster-final: cluster-route
 	$(CLUSTER_FLOW) finish
 
-cluster-gds: cluster-final
+# Repair of the routed partition, written as the fill stage of the eco variant
+# and taken from there through the final report and GDS. Setup target and
+# hold floor in ps at the slow and fast corners.
+CLUSTER_ECO_RESULTS      = $(CLUSTER_WORK)/results/asap7/rem_cluster/eco
+CLUSTER_ECO_SETUP_TARGET = 5
+CLUSTER_ECO_HOLD_FLOOR   = 5
+cluster-eco: cluster-final
+	ECO_SOURCE_ODB=$(CURDIR)/$(CLUSTER_RESULTS)/6_final.odb ECO_SOURCE_SDC=$(CURDIR)/$(CLUSTER_RESULTS)/6_final.sdc \
+	ECO_SOURCE_SPEF=$(CURDIR)/$(CLUSTER_RESULTS)/6_final.spef ECO_SETUP_TARGET=$(CLUSTER_ECO_SETUP_TARGET) \
+	ECO_HOLD_FLOOR=$(CLUSTER_ECO_HOLD_FLOOR) ECO_LOG=$(CURDIR)/$(CLUSTER_WORK)/logs/asap7/rem_cluster/eco/5_4_eco.log \
+	  $(CLUSTER_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rem_cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(CLUSTER_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
-# Views for the top level, one corner a session, from the routed partition
-cluster-abstract: cluster-final
+cluster-gds: cluster-eco
+
+# Views for the top level, one corner a session, from the repaired partition
+cluster-abstract: cluster-eco
 	$(MAKE) --no-print-directory slice-cluster-views
 
 cluster-image:

@@ -7,7 +7,7 @@ ROOT="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$ROOT"
 LOG="build/checks/signoff_all"
 THREADS="${SIGNOFF_THREADS:-8}"
-CLUSTER="build/rem_cluster/results/asap7/rem_cluster/base"
+CLUSTER="build/rem_cluster/results/asap7/rem_cluster/eco"
 SLICE="build/rem_slice/results/asap7/rem_slice/eco"
 mkdir -p "$LOG"
 results=()

@@ -3,8 +3,8 @@ design = "designs/rem_cluster.json"
 
 [files]
 synth = "build/rem_cluster/results/asap7/rem_cluster/base/1_2_yosys.v"
-odb = "build/rem_cluster/results/asap7/rem_cluster/base/6_final.odb"
-gds = "build/rem_cluster/results/asap7/rem_cluster/base/6_final.gds"
+odb = "build/rem_cluster/results/asap7/rem_cluster/eco/6_final.odb"
+gds = "build/rem_cluster/results/asap7/rem_cluster/eco/6_final.gds"
 
 # Modes
 [[mode]]

@@ -178,7 +178,7 @@ sources.VSS = [
 [[macro]]
 name = "rem_cluster"
 lef = "$cluster_views/rem_cluster.lef"
-gds = "build/rem_cluster/results/asap7/rem_cluster/base/6_final.gds"
+gds = "build/rem_cluster/results/asap7/rem_cluster/eco/6_final.gds"
 lib = { slow = "$cluster_views/rem_cluster_slow.lib", typical = "$cluster_views/rem_cluster_typ.lib", fast = "$cluster_views/rem_cluster_fast.lib" }
 
 # Position store: the project's own typical view and model

@@ -29,7 +29,7 @@ CLUSTER_VIEWS    ?= build/rem_slice/cluster_views
 CLUSTER_LEF      ?= $(CLUSTER_VIEWS)/rem_cluster.lef
 export CLUSTER_SLOW_LIB ?= $(CLUSTER_VIEWS)/rem_cluster_slow.lib
 CLUSTER_FAST_LIB ?= $(CLUSTER_VIEWS)/rem_cluster_fast.lib
-CLUSTER_GDS      ?= build/rem_cluster/results/asap7/rem_cluster/base/6_final.gds
+CLUSTER_GDS      ?= build/rem_cluster/results/asap7/rem_cluster/eco/6_final.gds
 
 # SRAM macros
 # The position store's Liberty is the project's own, generated from the kit's LEF so that its pins follow the layout view.

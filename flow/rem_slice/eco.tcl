@@ -169,88 +169,35 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size [eco_slew_violators]] pins over their transition limit after resizing"
 
+# Swap cells on the setup paths that miss the target at the slow corner
+# Only a new footprint needs new wires.
+source [file join [file dirname [info script]] .. common eco_setup.tcl]
+foreach entry [eco_setup_swap slow $::env(ECO_SETUP_TARGET) $::env(ECO_HOLD_FLOOR) 40] {
+  lassign $entry name new_footprint
+  if {$new_footprint && [lsearch -exact $resized $name] < 0} {
+    lappend resized $name
+  }
+}
+
 # Split the clock nets with a sink slower than the target at the slow corner
 source [file join [file dirname [info script]] clock_split.tcl]
 lassign [slice_split_clock_nets $block $::env(ECO_CLOCK_SLEW) eco_clock_split] split_insts split_nets
 
-# Legalize the resized cells, with every other cell held in place
+# Legalize the new and resized cells, then reroute them with the split clock nets
+source [file join [file dirname [info script]] .. common eco_route.tcl]
 set resized_insts [concat $split_insts $port_buffers]
 foreach name $resized {
   lappend resized_insts [sta::sta_to_db_inst [get_cells $name]]
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized_insts $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+puts "eco: [llength $resized] cells resized, [llength $split_insts] clock buffers and [llength $port_buffers] port buffers added"
+if {[llength $resized_insts] || [llength $split_nets]} {
+  eco_legalize $block $resized_insts
+  eco_reroute $block $resized_insts $split_nets $::env(ECO_LOG)
+} else {
+  puts "eco: nothing to repair, the routed database passes unchanged"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Reroute the nets of the new and resized cells, and the split clock nets
-set changed_nets $split_nets
-foreach inst $resized_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend changed_nets $net
-    }
-  }
-}
-# Reroute the neighbours' nets too
-# A cell placed or widened beside a routed cell can block the access points
-# of that cell's pins, and the router then stops with DRT-1231 on nets that
-# were not touched. Every signal net of a cell within a row height of a
-# changed cell is routed again.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(0.27 * $dbu)}]
-set boxes {}
-foreach inst $resized_insts {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [lsearch -exact $resized_insts $inst] >= 0} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          lappend changed_nets $net
-        }
-      }
-      break
-    }
-  }
-}
-puts "eco: $neighbours cells beside the changed ones"
-
-set rerouted 0
-foreach net [lsort -unique $changed_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco: [llength $resized] cells resized, [llength $split_insts] clock buffers and [llength $port_buffers] port buffers added, $rerouted nets to reroute"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-
-# Fill and connect the supplies again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 # Write the repaired database as the fill stage of this variant
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

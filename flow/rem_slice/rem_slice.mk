@@ -61,9 +61,15 @@ SLICE_ECO_CLOCK_SLEW = 60
 
 # Partition input transition to repair to, in ps at the slow corner
 SLICE_ECO_PORT_SLEW = 120
+
+# Setup target and hold floor for the upsizing, in ps at the slow and fast corners
+SLICE_ECO_SETUP_TARGET = 5
+SLICE_ECO_HOLD_FLOOR   = 5
 slice-eco: slice-final
 	ECO_SOURCE_ODB=$(CURDIR)/$(SLICE_RESULTS)/6_final.odb ECO_SOURCE_SDC=$(CURDIR)/$(SLICE_RESULTS)/6_final.sdc \
 	ECO_SOURCE_SPEF=$(CURDIR)/$(SLICE_RESULTS)/6_final.spef ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) ECO_PORT_SLEW=$(SLICE_ECO_PORT_SLEW) \
+	ECO_SETUP_TARGET=$(SLICE_ECO_SETUP_TARGET) ECO_HOLD_FLOOR=$(SLICE_ECO_HOLD_FLOOR) \
+	ECO_LOG=$(CURDIR)/$(SLICE_WORK)/logs/asap7/rem_slice/eco/5_4_eco.log \
 	  $(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rem_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
@@ -76,10 +82,11 @@ slice-early:
 	signoff run signoff/rem_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff-slice-early $(SLICE_EARLY_ARGS)
 
 # Partition views for the top, one corner a session, from the partition's furthest database
-# (routed, with its clock tree, or placed), so that the top can start before the partition ends
+# (repaired, routed, with its clock tree, or placed), so that the top can start before the partition ends
 CLUSTER_RESULTS_DIR = build/rem_cluster/results/asap7/rem_cluster/base
+CLUSTER_ECO_DIR     = build/rem_cluster/results/asap7/rem_cluster/eco
 SLICE_VIEWS      = $(SLICE_WORK)/cluster_views
-SLICE_VIEWS_ODB  = $(firstword $(wildcard $(CLUSTER_RESULTS_DIR)/6_final.odb $(CLUSTER_RESULTS_DIR)/4_cts.odb $(CLUSTER_RESULTS_DIR)/3_place.odb))
+SLICE_VIEWS_ODB  = $(firstword $(wildcard $(CLUSTER_ECO_DIR)/6_final.odb $(CLUSTER_RESULTS_DIR)/6_final.odb $(CLUSTER_RESULTS_DIR)/4_cts.odb $(CLUSTER_RESULTS_DIR)/3_place.odb))
 SLICE_VIEWS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    DESIGN_CONFIG=flow/rem_cluster/config.mk WORK_HOME=$(SLICE_VIEWS)/work NUM_CORES=4
 $(SLICE_VIEWS)/rem_cluster.lef: $(SLICE_VIEWS_ODB)

@@ -6,7 +6,7 @@ set -u -o pipefail
 ROOT="$(cd "$(dirname "$0")/../.." && pwd)"
 WORK="$ROOT/build/checks/faults/flat_timing"
 TOP="$ROOT/build/rem_slice/results/asap7/rem_slice/base"
-PARTITION="$ROOT/build/rem_cluster/results/asap7/rem_cluster/base"
+PARTITION="$ROOT/build/rem_cluster/results/asap7/rem_cluster/eco"
 TOP_NETLIST="${1:-$TOP/6_final.v}"
 TOP_SPEF="${2:-$TOP/6_final.spef}"
 PARTITION_NETLIST="${3:-$PARTITION/6_final.v}"

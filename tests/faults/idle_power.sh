@@ -12,7 +12,7 @@ if [ "${1:-}" = "--jobs" ]; then
   shift 2
 fi
 TOP="$ROOT/build/rem_slice/results/asap7/rem_slice/base"
-PARTITION="$ROOT/build/rem_cluster/results/asap7/rem_cluster/base"
+PARTITION="$ROOT/build/rem_cluster/results/asap7/rem_cluster/eco"
 TOP_NETLIST="${1:-$TOP/6_final.v}"
 TOP_SPEF="${2:-$TOP/6_final.spef}"
 PARTITION_NETLIST="${3:-$PARTITION/6_final.v}"

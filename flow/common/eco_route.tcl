@@ -1,0 +1,131 @@
+# Legalization and incremental routing for the repair stages of both levels
+# The caller has read the routed database, removed the fill and started an
+# incremental global route before its edits.
+
+# Legalize the changed cells, with every other cell held in place
+# The flow's detailed placement pads each cell by a site on each side, which
+# keeps neighbouring M1 pins apart; a repair cell placed without it can abut
+# a routed cell and take away that cell's pin access.
+proc eco_legalize {block changed_insts} {
+  set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $pad -right $pad
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_insts $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Collect the signal nets of instances
+proc eco_inst_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Find the pins that the router reported without an access point
+proc eco_pins_without_access {log} {
+  set pins {}
+  if {![file exists $log]} {
+    return $pins
+  }
+  set file [open $log]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins [string map {\\ {}} $pin]
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+
+# Reroute the nets of the changed cells, their neighbours' nets and any
+# further nets given, then fill again
+# A cell placed or widened beside a routed cell can block the access points
+# of that cell's pins, and the router then stops with DRT-1231 on nets that
+# were not touched. Every signal net of a cell within a row height of a
+# changed cell is routed again. Should the router still stop so, the nets of
+# the pins that it names lose their wires too, and it runs again, up to
+# three times.
+proc eco_reroute {block changed_insts extra_nets log} {
+  set changed_nets [concat $extra_nets [eco_inst_nets $changed_insts]]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.27 * $dbu)}]
+  set boxes {}
+  foreach inst $changed_insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set neighbours {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [lsearch -exact $changed_insts $inst] >= 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend neighbours $inst
+        break
+      }
+    }
+  }
+  set changed_nets [lsort -unique [concat $changed_nets [eco_inst_nets $neighbours]]]
+  set rerouted 0
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: [llength $neighbours] cells beside the changed ones, $rerouted nets to reroute"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+  set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+      break
+    }
+    flush stdout
+    set pins [eco_pins_without_access $log]
+    if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+      error "eco: detailed route stopped: $message"
+    }
+    set count 0
+    foreach name $pins {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: DRT-1231 names $name, which is no connected pin"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    puts "eco: DRT-1231 on [llength $pins] pins ([join $pins {, }]); $count nets lose their wires, route again"
+  }
+  if {![design_is_routed]} {
+    error "eco: nets left unrouted"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
