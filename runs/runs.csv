@@ -36,3 +36,5 @@ slice-19,rem_slice,192,hierarchical,clock tree,,,81,61442,81,-47.1,,-19.7,,,RTL 
 slice-20,rem_slice,192,hierarchical,clock tree,,,81,61442,81,-57.9,,-42.2,,,slice-19 placement with slow leaves split after the clock tree instead of smaller leaves; 4 clock sinks over 60 ps at the slow corner on placement estimates
 slice-21,rem_slice,192,hierarchical,global route,,,81,,,-47.9,,-27.0,0,,slice-20 with the one-sink move; figures on placement estimates of the global-route database: 3 clock sinks over 60 ps at the slow corner; worst setup from a report-queue flop to the merge FIFO (launch clock 873.5 ps, capture 678.3 ps)
 cluster-16,rem_cluster,192,flat,sign-off,45138,7665.3,53.99,7665.3,66.1,-0.7,-0.7,8.4,0,0,cluster-15 routed on 8 threads in 2 h 57 min (16,509 violations after the first pass); SIGNOFF FAIL on setup -0.7 ps at one endpoint (func SS) and mutants 73.3% and 55% against the bench of 09ff142; DRC 0, LVS clean, IR 0.51%, 19.15 mW
+slice-22,rem_slice,192,hierarchical,global route,,,81,62203,82,2.7,0.0,15.0,0,,top from synthesis on views of the routed partition (cluster-16; identical to those of cluster-17); global-route parasitics after repair; 5035 hold buffers at the clock tree and 617 at global route; detailed route started on 12 threads
+cluster-17,rem_cluster,192,flat,sign-off,45138,7665.3,53.99,7665.3,66.1,6.3,0.0,8.4,0,0,cluster-16 repaired by two threshold swaps with no rerouting (make cluster-eco); SIGNOFF PASS (27 checks); mutants 100% and 100% (own bench 96.7% and 90.0%); coverage 98.4% and 96.7%; DRC on 36 of 152 windows

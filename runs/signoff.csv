@@ -14,7 +14,7 @@ rem_cluster,exceptions,2
 rem_cluster,hold_slack_ns,0.008409
 rem_cluster,period_ns,1
 rem_cluster,power_mw,19.1538
-rem_cluster,setup_slack_ns,-0.000709
+rem_cluster,setup_slack_ns,0.00629
 rem_cluster,synth_cells,45138
 rem_cluster,timed_endpoints,36150
 rem_cluster,wire_length_um,286425
