@@ -7,12 +7,14 @@ design = "designs/rem_slice.json"
 # takes the partition flow's own slow and fast views instead
 [vars]
 cluster_views = "build/rem_slice/cluster_views"
+slice_results = "build/rem_slice/results/asap7/rem_slice/eco"
 
-# The routed top after its repair stage (make slice-eco)
+# The routed top after its repair stage (make slice-eco); -D slice_results=
+# build/rem_slice/results/asap7/rem_slice/base takes the routed top before it
 [files]
 synth = "build/rem_slice/results/asap7/rem_slice/base/1_2_yosys.v"
-odb = "build/rem_slice/results/asap7/rem_slice/eco/6_final.odb"
-gds = "build/rem_slice/results/asap7/rem_slice/eco/6_final.gds"
+odb = "$slice_results/6_final.odb"
+gds = "$slice_results/6_final.gds"
 
 # Modes
 [[mode]]

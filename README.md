@@ -11,46 +11,49 @@ port, and the rules are written over APB3.
 
 ![Placed rem_slice: four partitions around the spine and its eight SRAMs](doc/images/rem_slice_placed.png)
 
-The design is **not signed off**. A second review of the plan found four
-faults after the RTL freeze (bounded rules longer than a group, the order of
-a suffix and a prefix on one byte, false pairs in packets over 64 KiB, and a
-throttle from the last column), and the RTL was changed for them. Both
-levels are being built again from the changed RTL: the partition is routed
-to global route with no overflow (cluster-15) and the top is placed on its
-views. The routed databases of the frozen RTL remain as the reference for
-the flow: the partition signed off there (`SIGNOFF PASS`, cluster-13), and
-the top was routed with no violation and run through sign-off in full
-(slice-16, `SIGNOFF FAIL` on clock slew, five long-net slews and the record).
-Its repair stage stopped twice in the reroute (DRT-1231), so those misses
-are now cured in the flow. Every miss stands in `signoff/pending` with its
-figure, and the table below says what has been measured, on which RTL, and
-what has not.
+The design is **not signed off**. The partition is: rebuilt from the RTL as
+changed for the second review of the plan, routed and repaired by two
+threshold swaps on its routed database, it passes `signoff run` in full
+(`SIGNOFF PASS`, cluster-17). The top was built again on the repaired
+partition's views and routed with no violation (slice-22). Its full
+sign-off run fails on three kinds of miss: one setup path of -34.7 ps
+through a long scan-in wire into partition 0, one slow net (342.7 ps against
+320 ps), and clock slew (108.2 ps at the typical corner, 45 of 9,142 sinks
+over 60 ps). The top's repair stage, which buffers such partition inputs,
+upsizes slow drivers and splits slow clock leaves on the routed database,
+was started on it (slice-23) and stopped in the second pass of its reroute
+when the machine that ran it was shut down; the databases of slice-22 and
+cluster-17 were lost with it, and both levels are being built again from
+the committed files. Every miss stands in
+`signoff/pending` with its figure, and the table below says what has been
+measured and what has not.
 
-![Routed rem_slice, supply grid hidden (run slice-16)](doc/images/rem_slice_routed.png)
+![Routed rem_slice, supply grid hidden (run slice-22)](doc/images/rem_slice_routed.png)
 
-![Routed rem_cluster from the flow's final report, current RTL (run cluster-16)](doc/images/rem_cluster_routed.png)
+![Routed rem_cluster from the flow's final report, current RTL (run cluster-16, the same layout as cluster-17 apart from two cells' threshold implant)](doc/images/rem_cluster_routed.png)
 
 ## Targets and results
 
 Runs up to cluster-13 and slice-18 are of the frozen RTL (`08d005c`), and
-cluster-14 and slice-19 onwards of the current RTL.
+cluster-14 and slice-19 onwards of the current RTL. The partition's figures
+are from cluster-17 and the top's from slice-22 unless the row says so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 7,920 Mb/s | 7,998 Mb/s (workload); 8,000 Mb/s at one hit a byte from a rule ending before the last column | bench `workload` and `throughput` on the current RTL |
 | Rule-end hit to report port | at most 12 cycles | 11 (suffix), 7 (report) | bench `latency` |
-| Line and branch coverage | at least 90% | 98.9% and 98.7% (top), 97.3% and 95.6% (partition, cluster-16) | `signoff --only coverage` on the current RTL |
-| Mutants caught | 85% of all, 70% of control | top 93.3% and 90% on the current RTL with the new survivor tests; partition 73.3% and 55% against the bench before those tests, not yet measured after them | `signoff --only mutants` on the current RTL; cluster-16 |
+| Line and branch coverage | at least 90% | 98.9% and 98.7% (top), 98.4% and 96.7% (partition, by its own bench alone) | `signoff --only coverage` on the current RTL; cluster-17 |
+| Mutants caught | 85% of all, 70% of control | top 93.3% and 90%; partition 100% and 100% (96.7% and 90.0% by its own bench alone) | `signoff --only mutants` on the current RTL; cluster-17 |
 | Partition size | about 26,000 cells | 45,138 cells at `CELLS_PER_CLUSTER` = 192 (40,570 before the suffix and hold flags) | cluster-14 (cluster-05) |
 | Top's own size | about 15,000 cells (sign-off ceiling 30,000) | 26,521 cells | slice-11 |
 | Partition utilization at floorplan | 54%, 2.5:1 | 53.99%, 73.01 x 182.52 um | cluster-14 |
 | Placed setup WNS, partition (slow, scan, OCV) | no worse than -50 ps | +126.3 ps; -5.9 ps at global route | cluster-14, cluster-15 |
 | Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps on the frozen RTL; on the current RTL -47.1 ps at clock tree and -47.9 ps at global route, on placement estimates | slice-06; slice-19, slice-21 |
-| Setup and hold, partition, extracted (every mode and corner) | not negative | -0.7 ps setup at one endpoint (func, slow), +8.4 ps hold (func, fast); +12.3 and +1.6 ps on the frozen RTL | cluster-16 (cluster-13) |
+| Setup and hold, partition, extracted (every mode and corner) | not negative | +6.3 ps setup (func, slow) after two threshold swaps on the routed database, +8.4 ps hold (func, fast) | cluster-17 |
 | Setup and hold, top, extracted (every mode and corner) | not negative | +13.2 ps setup (func, slow), +5.2 ps hold (func, fast), on the partition views | slice-16 |
 | Flat timing, both levels (slow and fast, both modes) | not negative | -53.7 ps setup (func, slow) on two scan-in paths; hold +0.4 ps | slice-16, cluster-13 |
 | Clock slew at the sinks, top | at most 60 ps (typical) | 113.0 ps, 89 of 9,030 sinks over (routed, frozen RTL); at global route 3 of 9,268 sinks over 60 ps at the slow corner on placement estimates | slice-16, slice-21 |
-| Detailed route | no violation | partition 0 (2 h 57 min on 8 threads); top 0 on the frozen RTL (2 h 15 min on 12 threads), not yet routed on the current one | cluster-16, slice-16 |
+| Detailed route | no violation | partition 0 (2 h 57 min on 8 threads); top 0 (2 h 40 min on 12 threads, beside other runs) | cluster-16, slice-22 |
 | Die | from the plan | 209.68 x 385.83 um (203.63 x 370.71 um on the frozen RTL) | slice-19 (slice-11) |
 | Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (42,402 flops, 16 through the partitions) and the partition's 4 | slice-14 clock-tree database with cluster-13 |
 | SLVT share | at most 35% | 10.31% (partition, final netlist), 28.7% (top, after synthesis) | cluster-13, slice-06 |
