@@ -38,3 +38,5 @@ slice-21,rem_slice,192,hierarchical,global route,,,81,,,-47.9,,-27.0,0,,slice-20
 cluster-16,rem_cluster,192,flat,sign-off,45138,7665.3,53.99,7665.3,66.1,-0.7,-0.7,8.4,0,0,cluster-15 routed on 8 threads in 2 h 57 min (16,509 violations after the first pass); SIGNOFF FAIL on setup -0.7 ps at one endpoint (func SS) and mutants 73.3% and 55% against the bench of 09ff142; DRC 0, LVS clean, IR 0.51%, 19.15 mW
 slice-22,rem_slice,192,hierarchical,global route,,,81,62203,82,2.7,0.0,15.0,0,,top from synthesis on views of the routed partition (cluster-16; identical to those of cluster-17); global-route parasitics after repair; 5035 hold buffers at the clock tree and 617 at global route; detailed route started on 12 threads
 cluster-17,rem_cluster,192,flat,sign-off,45138,7665.3,53.99,7665.3,66.1,6.3,0.0,8.4,0,0,cluster-16 repaired by two threshold swaps with no rerouting (make cluster-eco); SIGNOFF PASS (27 checks); mutants 100% and 100% (own bench 96.7% and 90.0%); coverage 98.4% and 96.7%; DRC on 36 of 152 windows
+slice-22r,rem_slice,192,hierarchical,sign-off (unfinished),,,81,,,-34.7,,0.96,0,0,slice-22 routed on 12 threads in 2 h 41 min (13975 violations after the first pass); signoff run stopped with the machine: FAIL slack (-34.7 ps scan_in[1] into u_cluster0), OPEN electrical (342.7 ps) and clocks (108.2 ps at TT; 45 of 9142 sinks); 7 groups unfinished; hold from a short script at the fast corner
+slice-23,rem_slice,192,hierarchical,repair (stopped),,,81,,,,,,0,2047,slice-eco on slice-22: 1 inverter upsized; 15 partition inputs buffered; 12 clock leaves split; stopped in the reroute's second pass when the machine was shut down

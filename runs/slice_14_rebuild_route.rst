@@ -55,3 +55,49 @@ two. Global route settles it with the layers that each net takes:
 
 Detailed route was started on twelve threads with no overflow and setup and
 hold met at global route.
+
+Detailed route and sign-off (slice-22)
+--------------------------------------
+
+Detailed route on twelve threads, beside other runs, ended with no
+violation after 2 h 41 min (13,975 violations after the first pass). A
+short script on the final database and the flow's SPEF at the slow corner
+read setup -35.1 ps at ``u_cluster0/scan_in[1]`` (a 550 ps edge there),
+hold +0.96 ps at the fast corner, one driver over its slew limit, 69 clock
+sinks over 60 ps at the slow corner (worst 111 ps) and 159 partition inputs
+over 120 ps.
+
+``signoff run -j 6 -D slice_results=build/rem_slice/results/asap7/rem_slice/base
+signoff/rem_slice.toml --record`` on that database was stopped with the
+machine before it ended. These lines had been printed:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, design, structure, grid, equiv, crossings,
+         parasitics, corners, lvs, constrained, sdc, macros, bench, rtl,
+         routing, coverage, power
+   OPEN  electrical  1 pin over the slew limit: u_fanout/_407_/Y 342.7 ps (limit 320)
+   OPEN  clocks      clock slew 108.24 ps at TT; 45 of 9,142 sinks over 60 ps
+   FAIL  slack       setup/func/SS: -34.7 ps, scan_in[1] to u_cluster0/scan_in[1]
+
+The groups mutants, gatesim, ir, drc, levels, goals and record had not
+printed a result, so the top has no recorded verdict from this run.
+
+The miss in setup is a partition input, not a register: the port drives
+the partition pin directly over a long wire, and the partition's view,
+written without a driving cell, prices the slow edge at the pin into its
+setup time. The flow's slew repair checks drivers against their limits,
+and the partition pin has no limit of its own, so the edge at the far end
+of the wire was never repaired.
+
+Repair stage (slice-23)
+-----------------------
+
+``flow/rem_slice/eco.tcl`` on the routed database of slice-22 upsized one
+inverter (``u_fanout/_407_``, INVx1 to INVx2), buffered 15 point-to-point
+partition inputs, resized 18 cells in all and split 12 clock leaf nets; it
+made no setup swap. The reroute took 155 neighbouring cells and 344 nets;
+its first pass ended with about 2,047 violations, and it was in its second
+pass when the machine was shut down. The run was not repeated, and the
+databases of slice-22 and of the partition (cluster-17) were lost with the
+machine.
