@@ -32,6 +32,25 @@ set_clock_latency -source 0 [all_clocks]
 
 # Write the timing model of this corner
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] $::env(VIEW_LIB)
+
+# Limit the transition at each input pin
+# The model's input constraints are scalars, taken with a sharp edge at the
+# pin, and the pin has no transition limit of its own, so the top's slew
+# repair left the far end of a long wire into a partition pin unrepaired
+# (550 ps at u_cluster0/scan_in[1], slice-22). With the limit on each input,
+# the top's flow buffers such wires, and sign-off checks the edge.
+set view [open $::env(VIEW_LIB)]
+set text [read $view]
+close $view
+set limited [regsub -all {(\n([ \t]+)pin\("[^"]+"\) \{\n[ \t]+direction : input;\n)} $text \
+  "\\1\\2  max_transition : $::env(VIEW_INPUT_SLEW);\n" text]
+if {$limited == 0} {
+  error "cluster views: no input pin found in $::env(VIEW_LIB)"
+}
+set view [open $::env(VIEW_LIB) w]
+puts -nonewline $view $text
+close $view
+puts "cluster views: $limited input pins limited to $::env(VIEW_INPUT_SLEW) ps"
 puts "cluster views: wrote $::env(VIEW_LIB)"
 
 # Write the abstract once

@@ -96,5 +96,12 @@ export POST_CTS_TCL       = $(SLICE_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 
+# Global route
+# Clock sink transition that pre_grt.tcl splits the leaves down to again, in ps
+# at the slow corner on global-route parasitics. It stands 10 ps below the
+# 60 ps limit as a margin for the detailed route, which global route only estimates.
+export SLICE_GRT_CLOCK_SLEW = 50
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/pre_grt.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(SLICE_DIR)/pre_final_report.tcl

@@ -92,10 +92,15 @@ SLICE_VIEWS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(SLICE_VIEWS)/rem_cluster.lef: $(SLICE_VIEWS_ODB)
 	$(MAKE) --no-print-directory slice-cluster-views
 
+# Transition limit on each partition input in the views, in ps: the views'
+# input constraints are taken with a sharp edge, and the repair stage
+# buffers partition inputs to the same figure (SLICE_ECO_PORT_SLEW)
+SLICE_VIEW_INPUT_SLEW = $(SLICE_ECO_PORT_SLEW)
+
 slice-cluster-views:
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow typ fast; do \
-	  env VIEW_CORNER=$$corner VIEW_ODB=$(CURDIR)/$(SLICE_VIEWS_ODB) \
+	  env VIEW_CORNER=$$corner VIEW_ODB=$(CURDIR)/$(SLICE_VIEWS_ODB) VIEW_INPUT_SLEW=$(SLICE_VIEW_INPUT_SLEW) \
 	  VIEW_SDC=flow/rem_cluster/constraints/rem_cluster.func.sdc VIEW_LIB=$(SLICE_VIEWS)/rem_cluster_$$corner.lib \
 	  $$( [ $$corner = slow ] && echo VIEW_LEF=$(SLICE_VIEWS)/rem_cluster.lef ) \
 	  $(SLICE_VIEWS_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rem_slice/cluster_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \

@@ -48,18 +48,18 @@ are from cluster-17 and the top's from slice-22 unless the row says so.
 | Top's own size | about 15,000 cells (sign-off ceiling 30,000) | 26,521 cells | slice-11 |
 | Partition utilization at floorplan | 54%, 2.5:1 | 53.99%, 73.01 x 182.52 um | cluster-14 |
 | Placed setup WNS, partition (slow, scan, OCV) | no worse than -50 ps | +126.3 ps; -5.9 ps at global route | cluster-14, cluster-15 |
-| Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps on the frozen RTL; on the current RTL -47.1 ps at clock tree and -47.9 ps at global route, on placement estimates | slice-06; slice-19, slice-21 |
+| Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps on the frozen RTL; on the current RTL -47.1 ps at clock tree on placement estimates, and +2.7 ps at global route on its parasitics with the routed partition's views | slice-06; slice-19, slice-22 |
 | Setup and hold, partition, extracted (every mode and corner) | not negative | +6.3 ps setup (func, slow) after two threshold swaps on the routed database, +8.4 ps hold (func, fast) | cluster-17 |
-| Setup and hold, top, extracted (every mode and corner) | not negative | +13.2 ps setup (func, slow), +5.2 ps hold (func, fast), on the partition views | slice-16 |
-| Flat timing, both levels (slow and fast, both modes) | not negative | -53.7 ps setup (func, slow) on two scan-in paths; hold +0.4 ps | slice-16, cluster-13 |
-| Clock slew at the sinks, top | at most 60 ps (typical) | 113.0 ps, 89 of 9,030 sinks over (routed, frozen RTL); at global route 3 of 9,268 sinks over 60 ps at the slow corner on placement estimates | slice-16, slice-21 |
+| Setup and hold, top, extracted (every mode and corner) | not negative | -34.7 ps setup (func, slow) at `u_cluster0/scan_in[1]` in sign-off; hold +0.96 ps (fast) by a short script on the flow's SPEF; +13.2 and +5.2 ps on the frozen RTL | slice-22 (slice-16) |
+| Flat timing, both levels (slow and fast, both modes) | not negative | -152.0 ps setup (func, slow), hold +8.7 ps, path not read; -53.7 ps on two scan-in paths on the frozen RTL | slice-22 with cluster-17 (slice-16 with cluster-13) |
+| Clock slew at the sinks, top | at most 60 ps (typical) | 108.2 ps, 45 of 9,142 sinks over, in sign-off; 113.0 ps, 89 of 9,030, on the frozen RTL | slice-22 (slice-16) |
 | Detailed route | no violation | partition 0 (2 h 57 min on 8 threads); top 0 (2 h 40 min on 12 threads, beside other runs) | cluster-16, slice-22 |
 | Die | from the plan | 209.68 x 385.83 um (203.63 x 370.71 um on the frozen RTL) | slice-19 (slice-11) |
 | Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (42,402 flops, 16 through the partitions) and the partition's 4 | slice-14 clock-tree database with cluster-13 |
 | SLVT share | at most 35% | 10.31% (partition, final netlist), 28.7% (top, after synthesis) | cluster-13, slice-06 |
 | Static IR drop | 1.0% partition, 2.0% top | 0.51% partition; 1.49% top under a 40 um bump array on the frozen RTL (sign-off, estimates on typical SRAM views) | cluster-16, slice-16 |
 | Idle power over full load | at most 15% | 8.42% on the routed netlists and SPEF of both levels (frozen RTL); the current RTL not yet measured | slice-16 with cluster-13 |
-| Sign-off | SIGNOFF PASS at each level | partition: FAIL, 25 passed, failed slack (-0.7 ps) and mutants; top: not yet run on the current RTL. On the frozen RTL the partition passed (27 checks) and the top failed clocks, electrical and record | cluster-16; cluster-13, slice-16 |
+| Sign-off | SIGNOFF PASS at each level | partition: `SIGNOFF PASS` (27 checks). Top: its run was stopped with the machine before its end, after 19 groups had passed and slack failed, electrical and clocks were open, and 7 groups had not ended; no verdict | cluster-17; slice-22 |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
 something has a record.
@@ -80,33 +80,35 @@ utilization:
 
 ## Open items
 
-- The partition rebuilt from the changed RTL is routed with no violation and
-  misses sign-off by 0.7 ps of setup at one endpoint of the column eject
-  select (cluster-16, `runs/cluster_09_rebuild.rst`). It needs a repair
-  stage on its routed database like the top's. Its views for the top have
-  not yet been written from the routed database.
-- The top from the changed RTL is through global route with no overflow on
-  views of the partition's clock-tree database (slice-21). Its setup at
-  global route is -47.9 ps on placement estimates, into the report FIFO's
-  gated entries and the banks' request registers, and it has not been
-  routed.
-- The top's clock slew (113 ps against 60 ps on 20 long leaves) and five
-  slew misses on slice-16 were to be repaired on the routed database by
-  `flow/rem_slice/eco.tcl`. Both of its runs (slice-17, slice-18) stopped in
-  the reroute with DRT-1231 on the same two flop pins, which the stage had
-  not touched; the cause is not found (`runs/slice_12_final_route.rst`). The
-  top flow now builds smaller clock leaves (12 sinks within 20 um), gives
-  each SRAM a copy of its leaf buffer, and repairs slew with a 20% margin,
-  so that these misses are judged at clock tree and global route instead.
-- Flat timing missed setup by 53.7 ps on two scan-in paths into partition 2
-  in the functional mode (slice-16). The partition views are written without
-  a driving cell, so they take the top's slow edge (170 ps) at the partition
-  pin as sharp. Every top driver of a partition input must be sized for its
-  wire.
+- The top misses sign-off on the current RTL (slice-22) on three kinds of
+  miss: setup -34.7 ps at `u_cluster0/scan_in[1]`, where an unbuffered port
+  wire gives the partition pin a 550 ps edge; one 342.7 ps net; and clock
+  slew (108.2 ps at the typical corner, 45 of 9,142 sinks). Its sign-off run
+  was stopped with the machine before mutants, gatesim, ir, drc, levels,
+  goals and record had ended, so the top has no recorded verdict on the
+  current RTL.
+- The flow now acts on the first and third before routing: the partition
+  views give each input pin a 120 ps transition limit, so that the top's
+  slew repair buffers long wires into partition pins, which had no limit of
+  their own; and `flow/rem_slice/pre_grt.tcl` splits the clock leaves
+  on the parasitics of a first global route, down to 50 ps at the slow corner. No
+  routed top has been built with them yet.
+- The top's repair stage on slice-22 (slice-23) was stopped in its reroute
+  with the machine; it has not been run again.
+- The databases of cluster-17 and slice-22 were lost with that machine.
+  `make signoff` rebuilds both from the committed files; the figures above
+  name the runs that made them.
+- Flat timing on slice-22 with cluster-17 read -152.0 ps of setup at the
+  slow corner in the functional mode; the path was not read before the
+  databases were lost. On the frozen RTL the flat misses were scan-in paths
+  with slow edges at the partition pins, which the views take as sharp.
 - Hold inside the partitions read +0.4 ps flat at the slow corner and
-  +3.1 ps at the fast one, against +1.6 ps for the partition alone.
-- Detailed routing is the long step at both levels (3 h 15 min and
-  2 h 15 min).
+  +3.1 ps at the fast one, against +1.6 ps for the partition alone (frozen
+  RTL).
+- Idle power, the SLVT share of the top and the scan shift simulation have
+  not been run on the current RTL's routed databases.
+- Detailed routing is the long step at both levels (2 h 57 min for the
+  partition on 8 threads, 2 h 41 min for the top on 12).
 - Both levels are larger than the plan: each match cell maps to about 128
   cells. The specification gives the outline and die as built.
 
@@ -135,6 +137,7 @@ Other targets:
 | `make cluster-final` | partition to routing, fill and GDS |
 | `make slice-place` | top to placement on the partition's views |
 | `make slice-final` | top to routing, fill and GDS |
+| `make cluster-eco` | repair of the routed partition (threshold and size swaps on setup paths), then its final report and GDS |
 | `make slice-eco` | repair of the routed top (slew and clock slew), then its final report and GDS |
 | `make cluster-grt`, `make slice-grt` | stop at global route, to judge congestion before detailed routing |
 | `make cluster-abstract` | the partition's LEF and its Liberty at each corner, one corner a session |
