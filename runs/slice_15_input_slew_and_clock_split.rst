@@ -80,3 +80,14 @@ partition clock pins came out at 129 to 189 ps: one BUFx12 for each west
 or east pair, halfway between its two pins, drives 51 fF over 100 um each
 way. The limit on the views showed this edge for the first time; the
 partition's view is taken with a sharp edge at its clock pin.
+
+Partition clock pins (slice-27)
+-------------------------------
+
+``post_cts.tcl`` now gives each partition's clock pin a BUFx12 of its own
+in the spine, 4 um from the partition's edge at the pin's height, all four
+fed from the centre buffer, so that each pin sees a short stub. On
+placement estimates of slice-27's clock-tree database the four pins read
+30.3 to 30.6 ps at the slow corner. The stage closed at +3.3 ps setup and
++15.0 ps hold with 3,485 hold buffers (4,658 on slice-26). Its global route
+had not ended when the session closed.

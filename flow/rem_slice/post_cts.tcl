@@ -137,24 +137,24 @@ set port_loads [lmap iterm [$clock_port_net getITerms] {expr {[$iterm isInputSig
 set trunk_net [slice_buffer_loads $port_loads clk_trunk_south $port_x $port_y]
 
 # Drive the partitions from the die centre
-# Each west and east pair has its own buffer in the spine beside the channel, halfway between its two pins.
+# Each partition's clock pin has its own buffer in the spine beside the pin.
+# One buffer for each west or east pair, halfway between its two pins, gave
+# the pins a 188 ps edge at the slow corner at global route (slice-26), which
+# the partition's view, taken with a sharp edge at its clock pin, does not see.
 foreach iterm $partition_pins {
   $iterm connect $trunk_net
 }
 set pin_names [lmap iterm $partition_pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 set partition_net [slice_buffer_loads $partition_pins clk_partition_centre \
   [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
-foreach side {west east} {
-  set side_pins {}
-  foreach iterm $partition_pins {
-    set box [[$iterm getInst] getBBox]
-    set west [expr {[$box xMax] <= $centre_x}]
-    if {($side eq "west") == $west} {
-      lappend side_pins $iterm
-      set side_x [expr {$west ? [$box xMax] + 4 * $dbu : [$box xMin] - 4 * $dbu}]
-    }
-  }
-  slice_buffer_loads $side_pins clk_partition_$side [expr {$side_x / $dbu}] [expr {$centre_y / $dbu}]
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set west [expr {[$box xMax] <= $centre_x}]
+  set x [expr {$west ? [$box xMax] + 4 * $dbu : [$box xMin] - 4 * $dbu}]
+  set pin_box [$iterm getBBox]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  slice_buffer_loads [list $iterm] clk_partition_[$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}]
 }
 global_connect
 

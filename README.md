@@ -91,13 +91,26 @@ utilization:
   views give each input pin a 120 ps transition limit, so that the top's
   slew repair buffers long wires into partition pins, which had no limit of
   their own; and `flow/rem_slice/pre_grt.tcl` splits the clock leaves
-  on the parasitics of a first global route, down to 50 ps at the slow corner. No
-  routed top has been built with them yet.
+  on the parasitics of a first global route, down to 50 ps at the slow
+  corner; each partition clock pin has a buffer of its own beside it (the
+  limit on the views showed 129 to 189 ps there at global route, 30 ps with
+  the buffers on placement estimates). Judged at global route on trial views
+  (slice-26, slice-27), 29 clock sinks were still over 60 ps at the slow
+  corner after the stage's own route, so the routed repair stage stays the
+  last step for clock slew. No routed top has been built with these
+  changes yet.
+- The partition's rebuild from the committed files (cluster-18) gave
+  cluster-16's figures at every stage it reached, and was in detailed
+  route when the session ended: no partition database or views exist yet
+  on this machine.
 - The top's repair stage on slice-22 (slice-23) was stopped in its reroute
   with the machine; it has not been run again.
 - The databases of cluster-17 and slice-22 were lost with that machine.
   `make signoff` rebuilds both from the committed files; the figures above
   name the runs that made them.
+- Global placement of the top diverged once (GPL-0305, slice-24) and met a
+  divergence that it reverted in each later trial (overflow 0.150 at the
+  kept snapshot); its cause is not found.
 - Flat timing on slice-22 with cluster-17 read -152.0 ps of setup at the
   slow corner in the functional mode; the path was not read before the
   databases were lost. On the frozen RTL the flat misses were scan-in paths
