@@ -89,5 +89,18 @@ in the spine, 4 um from the partition's edge at the pin's height, all four
 fed from the centre buffer, so that each pin sees a short stub. On
 placement estimates of slice-27's clock-tree database the four pins read
 30.3 to 30.6 ps at the slow corner. The stage closed at +3.3 ps setup and
-+15.0 ps hold with 3,485 hold buffers (4,658 on slice-26). Its global route
-had not ended when the session closed.
++15.0 ps hold with 3,485 hold buffers (4,658 on slice-26). At global
+route (169 sinks over 50 ps split by 21 copies first, 956 hold buffers, no
+overflow) the same short script read:
+
+.. code-block:: text
+
+   worst slack max 4.61
+   worst slack min 14.55
+   judge: clock sinks over 60 ps at slow: 14, worst 73.3 ps
+   judge: partition inputs over 120 ps: 2, worst 176.6 ps at u_cluster2/scan_in[1]
+   u_cluster2/scan_in[1]   120.00  176.62  -56.62 (VIOLATED)
+   u_cluster2/scan_in[2]   120.00  126.58   -6.58 (VIOLATED)
+
+The partition clock pins are off the list, and the scan input's edge fell
+from 250 to 177 ps.

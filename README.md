@@ -95,9 +95,10 @@ utilization:
   corner; each partition clock pin has a buffer of its own beside it (the
   limit on the views showed 129 to 189 ps there at global route, 30 ps with
   the buffers on placement estimates). Judged at global route on trial views
-  (slice-26, slice-27), 29 clock sinks were still over 60 ps at the slow
-  corner after the stage's own route, so the routed repair stage stays the
-  last step for clock slew. No routed top has been built with these
+  (slice-27), setup was +4.6 ps and hold +14.6 ps, and 14 clock sinks
+  (worst 73.3 ps) and two partition scan inputs (worst 176.6 ps) were still
+  over their limits at the slow corner after the stage's own route, so the
+  routed repair stage stays the last step for them. No routed top has been built with these
   changes yet.
 - The partition's rebuild from the committed files (cluster-18) gave
   cluster-16's figures at every stage it reached, and was in detailed
