@@ -100,10 +100,9 @@ utilization:
   over their limits at the slow corner after the stage's own route, so the
   routed repair stage stays the last step for them. No routed top has been built with these
   changes yet.
-- The partition's rebuild from the committed files (cluster-18) gave
-  cluster-16's figures at every stage it reached, and was in detailed
-  route when the session ended: no partition database or views exist yet
-  on this machine.
+- The partition's rebuild from the committed files (cluster-18, `make
+  cluster-abstract`) gave the figures of cluster-16 and cluster-17 at every
+  stage, through routing and the same two threshold swaps.
 - The top's repair stage on slice-22 (slice-23) was stopped in its reroute
   with the machine; it has not been run again.
 - The databases of cluster-17 and slice-22 were lost with that machine.
