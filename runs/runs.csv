@@ -45,3 +45,4 @@ slice-24,rem_slice,192,hierarchical,placement (failed),,,81,,,,,,,,trial on view
 slice-25,rem_slice,192,hierarchical,global route (failed),,,81,,,-13.6,,-11.8,0,,trial with a 120 ps limit on the partition views' inputs; 208 sinks over 50 ps at global route split after the stage's repair (24 copies) moved setup from +2.2 to -13.6 ps and hold from +14.7 to -11.8 ps; a second repair_timing stopped with EST-0104
 slice-26,rem_slice,192,hierarchical,global route,,,81,,,1.0,,14.2,0,,slice-25 with the leaves split before the stage on a first global route (21 copies); 850 hold buffers; 29 sinks over 60 ps at the slow corner after the stage's own route (69 on slice-22 routed); 5 partition inputs over 120 ps: one scan input and the four clock pins (to 188.8 ps)
 slice-27,rem_slice,192,hierarchical,global route,,,81,,,4.6,,14.6,0,,slice-26 with a BUFx12 beside each partition clock pin: the pins at 30.3 to 30.6 ps on placement estimates at the slow corner (129 to 189 ps at global route on slice-26); 3485 hold buffers at the clock tree and 956 at global route; 14 sinks over 60 ps (worst 73.3 ps) and 2 partition inputs over 120 ps (worst 176.6 ps) at global route
+slice-28,rem_slice,192,hierarchical,global route,,,81,,,0.15,,12.9,0,,top on the views of cluster-18 with the 120 ps input limit; leaves split on a first global route (199 sinks over 50 ps; 23 copies) and a buffer at each partition clock pin; 715 hold buffers at the clock tree and 457 at global route; 5 sinks over 60 ps at slow (worst 65.5 ps) and no partition input over 120 ps (worst 105.1 ps); not routed

@@ -104,3 +104,30 @@ overflow) the same short script read:
 
 The partition clock pins are off the list, and the scan input's edge fell
 from 250 to 177 ps.
+
+The top on the routed partition's views (slice-28)
+--------------------------------------------------
+
+``make slice-grt SLICE_CORES=8`` on the views of the rebuilt and repaired
+partition (cluster-18), with every change above: global placement met no
+divergence; the clock tree closed at +0.9 ps setup with 715 hold buffers
+(-4.9 ps of hold left at an SRAM write-data pin, which the global-route
+stage repaired). At global route the first route found 199 sinks over
+50 ps (worst 74.4 ps), 23 leaf copies or moves left none, and the stage
+ended with no overflow and 457 hold buffers. The short script on its
+database read:
+
+.. code-block:: text
+
+   worst slack max 0.15
+   worst slack min 12.90
+   judge: clock sinks over 60 ps at slow: 5, worst 65.5 ps
+   judge: partition inputs over 120 ps: 0, worst 105.1 ps at u_cluster0/scan_in[0]
+
+with no pin over its slew or capacitance limit. Against slice-22 at the
+same stage (+2.7 ps setup, +15.0 ps hold, 5,035 and 617 hold buffers; 69
+sinks over 60 ps and 159 partition inputs over 120 ps once routed), the
+partition inputs are within their limit and five clock sinks remain over
+60 ps at the slow corner, which is about 50 ps at the typical corner where
+the limit applies. Detailed routing (2 h 41 min on 12 threads for
+slice-22) was not started, since it could not end within the session.

@@ -48,7 +48,7 @@ are from cluster-17 and the top's from slice-22 unless the row says so.
 | Top's own size | about 15,000 cells (sign-off ceiling 30,000) | 26,521 cells | slice-11 |
 | Partition utilization at floorplan | 54%, 2.5:1 | 53.99%, 73.01 x 182.52 um | cluster-14 |
 | Placed setup WNS, partition (slow, scan, OCV) | no worse than -50 ps | +126.3 ps; -5.9 ps at global route | cluster-14, cluster-15 |
-| Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps on the frozen RTL; on the current RTL -47.1 ps at clock tree on placement estimates, and +2.7 ps at global route on its parasitics with the routed partition's views | slice-06; slice-19, slice-22 |
+| Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps on the frozen RTL; on the current RTL -47.1 ps at clock tree on placement estimates, and +0.15 ps at global route on its parasitics with the routed partition's views (+2.7 ps on slice-22) | slice-06; slice-19, slice-28 |
 | Setup and hold, partition, extracted (every mode and corner) | not negative | +6.3 ps setup (func, slow) after two threshold swaps on the routed database, +8.4 ps hold (func, fast) | cluster-17 |
 | Setup and hold, top, extracted (every mode and corner) | not negative | -34.7 ps setup (func, slow) at `u_cluster0/scan_in[1]` in sign-off; hold +0.96 ps (fast) by a short script on the flow's SPEF; +13.2 and +5.2 ps on the frozen RTL | slice-22 (slice-16) |
 | Flat timing, both levels (slow and fast, both modes) | not negative | -152.0 ps setup (func, slow), hold +8.7 ps, path not read; -53.7 ps on two scan-in paths on the frozen RTL | slice-22 with cluster-17 (slice-16 with cluster-13) |
@@ -94,12 +94,13 @@ utilization:
   on the parasitics of a first global route, down to 50 ps at the slow
   corner; each partition clock pin has a buffer of its own beside it (the
   limit on the views showed 129 to 189 ps there at global route, 30 ps with
-  the buffers on placement estimates). Judged at global route on trial views
-  (slice-27), setup was +4.6 ps and hold +14.6 ps, and 14 clock sinks
-  (worst 73.3 ps) and two partition scan inputs (worst 176.6 ps) were still
-  over their limits at the slow corner after the stage's own route, so the
-  routed repair stage stays the last step for them. No routed top has been built with these
-  changes yet.
+  the buffers on placement estimates). On the views of the rebuilt
+  partition the top reached global route with no overflow, setup +0.15 ps
+  and hold +12.9 ps, no partition input over 120 ps (worst 105.1 ps) and
+  five clock sinks over 60 ps at the slow corner (worst 65.5 ps), against
+  69 sinks and 159 partition inputs on slice-22 once routed (slice-28,
+  `runs/slice_15_input_slew_and_clock_split.rst`). It has not been routed:
+  detailed routing of the top takes 2 h 41 min on 12 threads.
 - The partition's rebuild from the committed files (cluster-18, `make
   cluster-abstract`) gave the figures of cluster-16 and cluster-17 at every
   stage, through routing and the same two threshold swaps.
