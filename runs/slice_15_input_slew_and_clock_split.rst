@@ -128,6 +128,8 @@ with no pin over its slew or capacitance limit. Against slice-22 at the
 same stage (+2.7 ps setup, +15.0 ps hold, 5,035 and 617 hold buffers; 69
 sinks over 60 ps and 159 partition inputs over 120 ps once routed), the
 partition inputs are within their limit and five clock sinks remain over
-60 ps at the slow corner, which is about 50 ps at the typical corner where
-the limit applies. Detailed routing (2 h 41 min on 12 threads for
+60 ps at the slow corner; by the factor of about 1.2 that the repair stage
+takes between the slow and the typical corner, where the limit applies,
+65.5 ps is about 55 ps there. Sign-off's own extraction read the routed
+tree slower than the flow's SPEF on slice-22, so this is not yet a pass. Detailed routing (2 h 41 min on 12 threads for
 slice-22) was not started, since it could not end within the session.
