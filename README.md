@@ -59,7 +59,7 @@ are from cluster-17 and the top's from slice-22 unless the row says so.
 | SLVT share | at most 35% | 14.31% (partition, final netlist), 27.47% (top, after synthesis); 10.31% and 28.7% on the frozen RTL | cluster-18, slice-24 synthesis (cluster-13, slice-06) |
 | Static IR drop | 1.0% partition, 2.0% top | 0.51% partition; 1.49% top under a 40 um bump array on the frozen RTL (sign-off, estimates on typical SRAM views) | cluster-16, slice-16 |
 | Idle power over full load | at most 15% | 8.42% on the routed netlists and SPEF of both levels (frozen RTL); the current RTL not yet measured | slice-16 with cluster-13 |
-| Sign-off | SIGNOFF PASS at each level | partition: `SIGNOFF PASS` (27 checks). Top: its run was stopped with the machine before its end, after 19 groups had passed and slack failed, electrical and clocks were open, and 7 groups had not ended; no verdict | cluster-17; slice-22 |
+| Sign-off | SIGNOFF PASS at each level | partition: `SIGNOFF PASS` (27 checks), again on its rebuild from the committed files (cluster-18). Top: its run was stopped with the machine before its end, after 19 groups had passed and slack failed, electrical and clocks were open, and 7 groups had not ended; no verdict | cluster-17; slice-22 |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
 something has a record.
@@ -103,7 +103,8 @@ utilization:
   detailed routing of the top takes 2 h 41 min on 12 threads.
 - The partition's rebuild from the committed files (cluster-18, `make
   cluster-abstract`) gave the figures of cluster-16 and cluster-17 at every
-  stage, through routing and the same two threshold swaps.
+  stage, through routing and the same two threshold swaps, and passed
+  `signoff run` again (27 checks).
 - The top's repair stage on slice-22 (slice-23) was stopped in its reroute
   with the machine; it has not been run again.
 - The databases of cluster-17 and slice-22 were lost with that machine.
