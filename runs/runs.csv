@@ -34,13 +34,13 @@ cluster-14,rem_cluster,192,flat,placement,45138,6172.2,53.99,7597,59,126.3,,,,,R
 cluster-15,rem_cluster,192,flat,global route,45138,6172.2,53.99,,,-5.9,,,0,,cluster-14 with 3866 hold buffers at the clock tree and 254 after global route; detailed route started on 8 threads
 slice-19,rem_slice,192,hierarchical,clock tree,,,81,61442,81,-47.1,,-19.7,,,RTL with the suffix and hold flags; views from the partition's clock-tree database (cluster-15); die 209.682 x 385.830 um; 12-sink 20 um leaves and a copy of the leaf buffer at each SRAM; 343 clock sinks over 60 ps at the slow corner on placement estimates
 slice-20,rem_slice,192,hierarchical,clock tree,,,81,61442,81,-57.9,,-42.2,,,slice-19 placement with slow leaves split after the clock tree instead of smaller leaves; 4 clock sinks over 60 ps at the slow corner on placement estimates
-slice-21,rem_slice,192,hierarchical,global route,,,81,,,-47.9,,-27.0,0,,slice-20 with the one-sink move; figures on placement estimates of the global-route database: 3 clock sinks over 60 ps at the slow corner; worst setup from a report-queue flop to the merge FIFO (launch clock 873.5 ps, capture 678.3 ps)
-cluster-16,rem_cluster,192,flat,sign-off,45138,7665.3,53.99,7665.3,66.1,-0.7,-0.7,8.4,0,0,cluster-15 routed on 8 threads in 2 h 57 min (16,509 violations after the first pass); SIGNOFF FAIL on setup -0.7 ps at one endpoint (func SS) and mutants 73.3% and 55% against the bench of 09ff142; DRC 0, LVS clean, IR 0.51%, 19.15 mW
+slice-21,rem_slice,192,hierarchical,global route,,,81,,,-47.9,,-27.0,0,,slice-20 with the one-sink move; figures on placement estimates of the global-route database: 3 clock sinks over 60 ps at the slow corner; worst setup from a report-queue flop to the merge FIFO (launch clock 873.5 ps; capture 678.3 ps)
+cluster-16,rem_cluster,192,flat,sign-off,45138,7665.3,53.99,7665.3,66.1,-0.7,-0.7,8.4,0,0,cluster-15 routed on 8 threads in 2 h 57 min (16509 violations after the first pass); SIGNOFF FAIL on setup -0.7 ps at one endpoint (func SS) and mutants 73.3% and 55% against the bench of 09ff142; DRC 0; LVS clean; IR 0.51%; 19.15 mW
 slice-22,rem_slice,192,hierarchical,global route,,,81,62203,82,2.7,0.0,15.0,0,,top from synthesis on views of the routed partition (cluster-16; identical to those of cluster-17); global-route parasitics after repair; 5035 hold buffers at the clock tree and 617 at global route; detailed route started on 12 threads
 cluster-17,rem_cluster,192,flat,sign-off,45138,7665.3,53.99,7665.3,66.1,6.3,0.0,8.4,0,0,cluster-16 repaired by two threshold swaps with no rerouting (make cluster-eco); SIGNOFF PASS (27 checks); mutants 100% and 100% (own bench 96.7% and 90.0%); coverage 98.4% and 96.7%; DRC on 36 of 152 windows
-slice-22r,rem_slice,192,hierarchical,sign-off (unfinished),,,81,,,-34.7,,0.96,0,0,slice-22 routed on 12 threads in 2 h 41 min (13975 violations after the first pass); signoff run stopped with the machine: FAIL slack (-34.7 ps scan_in[1] into u_cluster0), OPEN electrical (342.7 ps) and clocks (108.2 ps at TT; 45 of 9142 sinks); 7 groups unfinished; hold from a short script at the fast corner
+slice-22r,rem_slice,192,hierarchical,sign-off (unfinished),,,81,,,-34.7,,0.96,0,0,slice-22 routed on 12 threads in 2 h 41 min (13975 violations after the first pass); signoff run stopped with the machine: FAIL slack (-34.7 ps scan_in[1] into u_cluster0); OPEN electrical (342.7 ps) and clocks (108.2 ps at TT; 45 of 9142 sinks); 7 groups unfinished; hold from a short script at the fast corner
 slice-23,rem_slice,192,hierarchical,repair (stopped),,,81,,,,,,0,2047,slice-eco on slice-22: 1 inverter upsized; 15 partition inputs buffered; 12 clock leaves split; stopped in the reroute's second pass when the machine was shut down
-cluster-18,rem_cluster,192,flat,sign-off,45138,6172.2,53.99,7665.3,66.1,6.3,0.0,8.4,0,0,cluster-16 and cluster-17 rebuilt from the committed files by make cluster-abstract on 8 threads after the machine loss; every stage gave their figures (3866 and 254 hold buffers; 16509 and 2094 violations after the first two detailed-route passes; 0 after 3 h 24 min beside other runs; the same two threshold swaps, -0.7 to +6.3 ps); SIGNOFF PASS (27 checks) with the same 19 figures in runs/signoff.csv as cluster-17; DRC on 36 of 152 windows
+cluster-18,rem_cluster,192,flat,sign-off,45138,6172.2,53.99,7665.3,66.1,6.3,0.0,8.4,0,0,cluster-16 and cluster-17 rebuilt from the committed files by make cluster-abstract on 8 threads after the machine loss; every stage gave their figures (3866 and 254 hold buffers; 16509 and 2094 violations after the first two detailed-route passes; 0 after 3 h 24 min beside other runs; the same two threshold swaps; -0.7 to +6.3 ps); SIGNOFF PASS (27 checks) with the same 19 figures in runs/signoff.csv as cluster-17; DRC on 36 of 152 windows
 slice-24,rem_slice,192,hierarchical,placement (failed),,,81,,,,,,,,trial on views of cluster-18's clock-tree database with set_max_transition 320 on the whole top; global placement diverged (GPL-0305) after its second timing-driven repair
 slice-25,rem_slice,192,hierarchical,global route (failed),,,81,,,-13.6,,-11.8,0,,trial with a 120 ps limit on the partition views' inputs; 208 sinks over 50 ps at global route split after the stage's repair (24 copies) moved setup from +2.2 to -13.6 ps and hold from +14.7 to -11.8 ps; a second repair_timing stopped with EST-0104
 slice-26,rem_slice,192,hierarchical,global route,,,81,,,1.0,,14.2,0,,slice-25 with the leaves split before the stage on a first global route (21 copies); 850 hold buffers; 29 sinks over 60 ps at the slow corner after the stage's own route (69 on slice-22 routed); 5 partition inputs over 120 ps: one scan input and the four clock pins (to 188.8 ps)
