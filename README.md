@@ -55,7 +55,7 @@ are from cluster-17 and the top's from slice-22 unless the row says so.
 | Clock slew at the sinks, top | at most 60 ps (typical) | 108.2 ps, 45 of 9,142 sinks over, in sign-off; 113.0 ps, 89 of 9,030, on the frozen RTL | slice-22 (slice-16) |
 | Detailed route | no violation | partition 0 (2 h 57 min on 8 threads); top 0 (2 h 40 min on 12 threads, beside other runs) | cluster-16, slice-22 |
 | Die | from the plan | 209.68 x 385.83 um (203.63 x 370.71 um on the frozen RTL) | slice-19 (slice-11) |
-| Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (42,402 flops, 16 through the partitions) and the partition's 4 | slice-14 clock-tree database with cluster-13 |
+| Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (44,258 flops, 16 through the partitions) and the partition's 4 (2,195 flops each) on the current RTL | slice-28 placed database with cluster-18's final one (slice-14 with cluster-13 on the frozen RTL) |
 | SLVT share | at most 35% | 14.31% (partition, final netlist), 27.47% (top, after synthesis); 10.31% and 28.7% on the frozen RTL | cluster-18, slice-24 synthesis (cluster-13, slice-06) |
 | Static IR drop | 1.0% partition, 2.0% top | 0.51% partition; 1.49% top under a 40 um bump array on the frozen RTL (sign-off, estimates on typical SRAM views) | cluster-16, slice-16 |
 | Idle power over full load | at most 15% | 8.42% on the routed netlists and SPEF of both levels (frozen RTL); the current RTL not yet measured | slice-16 with cluster-13 |
@@ -120,8 +120,9 @@ utilization:
 - Hold inside the partitions read +0.4 ps flat at the slow corner and
   +3.1 ps at the fast one, against +1.6 ps for the partition alone (frozen
   RTL).
-- Idle power, the SLVT share of the top's final netlist and the scan shift
-  simulation have not been run on the current RTL's routed databases.
+- Idle power and the SLVT share of the top's final netlist have not been
+  measured on the current RTL's routed databases, and the scan shift
+  simulation has run on the top's placed database only.
 - Detailed routing is the long step at both levels (2 h 57 min for the
   partition on 8 threads, 2 h 41 min for the top on 12).
 - Both levels are larger than the plan: each match cell maps to about 128
