@@ -23,6 +23,22 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 set_timing_derate -early -cell_check 1.10 $typical_only
 set_timing_derate -late -cell_check 1.10 $typical_only
 
+# Partitions
+# Their views hold nominal arcs, since write_timing_model leaves the derates
+# out, while an output's early and late arrivals inside a partition spread
+# wider than the derate above. These factors act on the views' arcs only (a
+# partition read as a netlist has no such library cell); the view generator
+# measures the factors that each output needs and refuses views that these
+# don't cover. Input constraints carry the partition's derates in the views.
+set partition_early_derate 0.87
+set partition_late_derate 1.075
+# With no objects the command would derate the whole design.
+set partition_views [get_lib_cells -quiet */rem_cluster]
+if {[llength $partition_views] > 0} {
+    set_timing_derate -early -cell_delay $partition_early_derate $partition_views
+    set_timing_derate -late -cell_delay $partition_late_derate $partition_views
+}
+
 # Scan enable
 # Scan enable is held high, so every scan flop shifts through SI for the whole mode.
 set_case_analysis 1 [get_ports scan_en]

@@ -33,9 +33,15 @@ set_clock_latency -source 0 [all_clocks]
 # Write the timing model of this corner
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] $::env(VIEW_LIB)
 
+# On-chip variation at the boundary
+source [file join [file dirname [info script]] cluster_views_ocv.tcl]
+set limit $::env(VIEW_INPUT_SLEW)
+cluster_views_ocv $::env(VIEW_LIB) $::env(VIEW_CORNER) $::env(VIEW_TOP_SDCS) \
+  [list 1 [expr {$limit / 4.0}] [expr {$limit / 2.0}] $limit] $::env(VIEW_CLOCK_SLEW)
+
 # Limit the transition at each input pin
-# The model's input constraints are scalars, taken with a sharp edge at the
-# pin, and the pin has no transition limit of its own, so the top's slew
+# The input constraints above are tables over the edge at the pin up to this
+# limit. Without a limit of its own a pin took any edge: the top's slew
 # repair left the far end of a long wire into a partition pin unrepaired
 # (550 ps at u_cluster0/scan_in[1], slice-22). With the limit on each input,
 # the top's flow buffers such wires, and sign-off checks the edge.
@@ -47,10 +53,17 @@ set limited [regsub -all {(\n([ \t]+)pin\("[^"]+"\) \{\n[ \t]+direction : input;
 if {$limited == 0} {
   error "cluster views: no input pin found in $::env(VIEW_LIB)"
 }
+
+# The clock pin's own limit, at which the hold constraints and late
+# clock-to-output factors above are measured
+if {![regsub {(\n[ \t]+pin\("clk"\) \{\n[ \t]+direction : input;\n[ \t]+max_transition : )[0-9.]+;} $text \
+        "\\1$::env(VIEW_CLOCK_SLEW);" text]} {
+  error "cluster views: no clock pin found in $::env(VIEW_LIB)"
+}
 set view [open $::env(VIEW_LIB) w]
 puts -nonewline $view $text
 close $view
-puts "cluster views: $limited input pins limited to $::env(VIEW_INPUT_SLEW) ps"
+puts "cluster views: $limited input pins limited to $::env(VIEW_INPUT_SLEW) ps, the clock pin to $::env(VIEW_CLOCK_SLEW) ps"
 puts "cluster views: wrote $::env(VIEW_LIB)"
 
 # Write the abstract once

@@ -9,6 +9,24 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] pre_final_report.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# Derate the partition views' arcs by the factors of the top's constraints
+# A database routed before those factors were set carries an SDC without
+# them; write_sdc keeps them otherwise, and setting them again changes nothing.
+set file [open $::env(SLICE_SDC)]
+set text [read $file]
+close $file
+if {![regexp {\nset partition_early_derate ([0-9.]+)} $text -> early_derate]
+    || ![regexp {\nset partition_late_derate ([0-9.]+)} $text -> late_derate]} {
+  error "eco: no partition derates in $::env(SLICE_SDC)"
+}
+set partition_views [get_lib_cells -quiet */rem_cluster]
+if {[llength $partition_views] == 0} {
+  error "eco: no partition view loaded"
+}
+set_timing_derate -early -cell_delay $early_derate $partition_views
+set_timing_derate -late -cell_delay $late_derate $partition_views
+puts "eco: partition views derated by $early_derate early and $late_derate late"
 puts "eco: $::env(ECO_SOURCE_ODB)"
 
 # Read the routed wires' parasitics at each corner
@@ -104,9 +122,10 @@ dict for {pin_name limit} $violators {
 }
 
 # Repair slow point-to-point partition inputs
-# A partition's view is written without a driving cell, so it times its
-# inputs with an ideal edge. A slow edge at the pin is unseen there and only
-# shows in flat timing (a BUFx3 into 37 fF gave 170 ps on a scan input).
+# A slow edge at a partition pin slows the first cell inside (a BUFx3 into
+# 37 fF gave 170 ps on a scan input). The views' input constraints grow with
+# the edge up to the pins' limit (cluster_views_ocv.tcl); views written
+# before that took an ideal edge, and only flat timing showed the cost.
 # Each such net is upsized first, and a buffer is added halfway along it
 # where the wire dominates. Nets to several partitions are left to the
 # partition views' own margins.
@@ -169,6 +188,31 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size [eco_slew_violators]] pins over their transition limit after resizing"
 
+# Repair hold at both corners on the routed parasitics
+# The partition views carry the partition's own derates at its inputs, and
+# the top's constraints derate their outputs (cluster_views_ocv.tcl). Views
+# written before that showed the boundary 31 to 33 ps better than the
+# partition's derated timing, so a top routed on them can miss hold there.
+# The new buffers' nets have no parasitics until they are extracted again,
+# which the margin allows for.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set hold_before [sta::worst_slack -min]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend hold_buffers $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName] && [lsearch -exact $resized $name] < 0} {
+    lappend resized $name
+  }
+}
+puts [format "eco: hold repair added %d buffers, worst hold slack %.1f -> %.1f ps" \
+  [llength $hold_buffers] $hold_before [sta::worst_slack -min]]
+
 # Swap cells on the setup paths that miss the target at the slow corner
 # Only a new footprint needs new wires.
 source [file join [file dirname [info script]] .. common eco_setup.tcl]
@@ -185,11 +229,11 @@ lassign [slice_split_clock_nets $block $::env(ECO_CLOCK_SLEW) eco_clock_split] s
 
 # Legalize the new and resized cells, then reroute them with the split clock nets
 source [file join [file dirname [info script]] .. common eco_route.tcl]
-set resized_insts [concat $split_insts $port_buffers]
+set resized_insts [concat $split_insts $port_buffers $hold_buffers]
 foreach name $resized {
   lappend resized_insts [sta::sta_to_db_inst [get_cells $name]]
 }
-puts "eco: [llength $resized] cells resized, [llength $split_insts] clock buffers and [llength $port_buffers] port buffers added"
+puts "eco: [llength $resized] cells resized, [llength $split_insts] clock buffers, [llength $port_buffers] port buffers and [llength $hold_buffers] hold buffers added"
 if {[llength $resized_insts] || [llength $split_nets]} {
   eco_legalize $block $resized_insts
   eco_reroute $block $resized_insts $split_nets $::env(ECO_LOG)

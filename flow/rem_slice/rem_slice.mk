@@ -65,10 +65,13 @@ SLICE_ECO_PORT_SLEW = 120
 # Setup target and hold floor for the upsizing, in ps at the slow and fast corners
 SLICE_ECO_SETUP_TARGET = 5
 SLICE_ECO_HOLD_FLOOR   = 5
+
+# Hold margin of the repair, in ps at both corners
+SLICE_ECO_HOLD_MARGIN  = 5
 slice-eco: slice-final
 	ECO_SOURCE_ODB=$(CURDIR)/$(SLICE_RESULTS)/6_final.odb ECO_SOURCE_SDC=$(CURDIR)/$(SLICE_RESULTS)/6_final.sdc \
 	ECO_SOURCE_SPEF=$(CURDIR)/$(SLICE_RESULTS)/6_final.spef ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) ECO_PORT_SLEW=$(SLICE_ECO_PORT_SLEW) \
-	ECO_SETUP_TARGET=$(SLICE_ECO_SETUP_TARGET) ECO_HOLD_FLOOR=$(SLICE_ECO_HOLD_FLOOR) \
+	ECO_SETUP_TARGET=$(SLICE_ECO_SETUP_TARGET) ECO_HOLD_FLOOR=$(SLICE_ECO_HOLD_FLOOR) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
 	ECO_LOG=$(CURDIR)/$(SLICE_WORK)/logs/asap7/rem_slice/eco/5_4_eco.log \
 	  $(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rem_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
@@ -97,10 +100,17 @@ $(SLICE_VIEWS)/rem_cluster.lef: $(SLICE_VIEWS_ODB)
 # buffers partition inputs to the same figure (SLICE_ECO_PORT_SLEW)
 SLICE_VIEW_INPUT_SLEW = $(SLICE_ECO_PORT_SLEW)
 
+# Transition limit on each partition's clock pin, in ps at every corner: the
+# views' hold constraints and late clock-to-output factors are measured with
+# the clock edge at this limit (30 ps with the buffer beside each clock pin,
+# slice-28 at clock tree)
+SLICE_VIEW_CLOCK_SLEW = 40
+
 slice-cluster-views:
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow typ fast; do \
-	  env VIEW_CORNER=$$corner VIEW_ODB=$(CURDIR)/$(SLICE_VIEWS_ODB) VIEW_INPUT_SLEW=$(SLICE_VIEW_INPUT_SLEW) \
+	  env VIEW_CORNER=$$corner VIEW_ODB=$(CURDIR)/$(SLICE_VIEWS_ODB) VIEW_INPUT_SLEW=$(SLICE_VIEW_INPUT_SLEW) VIEW_CLOCK_SLEW=$(SLICE_VIEW_CLOCK_SLEW) \
+	  VIEW_TOP_SDCS="$(CURDIR)/constraints/rem_slice.func.sdc $(CURDIR)/constraints/rem_slice.shift.sdc" \
 	  VIEW_SDC=flow/rem_cluster/constraints/rem_cluster.func.sdc VIEW_LIB=$(SLICE_VIEWS)/rem_cluster_$$corner.lib \
 	  $$( [ $$corner = slow ] && echo VIEW_LEF=$(SLICE_VIEWS)/rem_cluster.lef ) \
 	  $(SLICE_VIEWS_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rem_slice/cluster_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
