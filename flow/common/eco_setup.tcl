@@ -73,7 +73,8 @@ proc eco_setup_swap {corner target hold_floor max_changes} {
   set swapped {}
   set tried {}
   for {set change 0} {$change < $max_changes} {incr change} {
-    set path_end [lindex [find_timing_paths -path_delay max -corner $corner -group_path_count 1] 0]
+    # Sorted by slack, since each path group gives its own worst path
+    set path_end [lindex [find_timing_paths -path_delay max -corner $corner -group_path_count 1 -sort_by_slack] 0]
     set slack [get_property $path_end slack]
     if {$slack >= $target} {
       break

@@ -84,14 +84,14 @@ slice-image:
 slice-early:
 	signoff run signoff/rem_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff-slice-early $(SLICE_EARLY_ARGS)
 
-# Partition views for the top, one corner a session, from the partition's furthest database
+# Partition views for the top, one corner a session (the three side by side), from the partition's furthest database
 # (repaired, routed, with its clock tree, or placed), so that the top can start before the partition ends
 CLUSTER_RESULTS_DIR = build/rem_cluster/results/asap7/rem_cluster/base
 CLUSTER_ECO_DIR     = build/rem_cluster/results/asap7/rem_cluster/eco
 SLICE_VIEWS      = $(SLICE_WORK)/cluster_views
 SLICE_VIEWS_ODB  = $(firstword $(wildcard $(CLUSTER_ECO_DIR)/6_final.odb $(CLUSTER_RESULTS_DIR)/6_final.odb $(CLUSTER_RESULTS_DIR)/4_cts.odb $(CLUSTER_RESULTS_DIR)/3_place.odb))
 SLICE_VIEWS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                   DESIGN_CONFIG=flow/rem_cluster/config.mk WORK_HOME=$(SLICE_VIEWS)/work NUM_CORES=4
+                   DESIGN_CONFIG=flow/rem_cluster/config.mk NUM_CORES=1
 $(SLICE_VIEWS)/rem_cluster.lef: $(SLICE_VIEWS_ODB)
 	$(MAKE) --no-print-directory slice-cluster-views
 
@@ -108,10 +108,14 @@ SLICE_VIEW_CLOCK_SLEW = 40
 
 slice-cluster-views:
 	mkdir -p $(SLICE_VIEWS)
+	pids=""; \
 	for corner in slow typ fast; do \
 	  env VIEW_CORNER=$$corner VIEW_ODB=$(CURDIR)/$(SLICE_VIEWS_ODB) VIEW_INPUT_SLEW=$(SLICE_VIEW_INPUT_SLEW) VIEW_CLOCK_SLEW=$(SLICE_VIEW_CLOCK_SLEW) \
 	  VIEW_TOP_SDCS="$(CURDIR)/constraints/rem_slice.func.sdc $(CURDIR)/constraints/rem_slice.shift.sdc" \
 	  VIEW_SDC=flow/rem_cluster/constraints/rem_cluster.func.sdc VIEW_LIB=$(SLICE_VIEWS)/rem_cluster_$$corner.lib \
 	  $$( [ $$corner = slow ] && echo VIEW_LEF=$(SLICE_VIEWS)/rem_cluster.lef ) \
-	  $(SLICE_VIEWS_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rem_slice/cluster_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
-	done
+	  $(SLICE_VIEWS_FLOW) WORK_HOME=$(SLICE_VIEWS)/work_$$corner \
+	    run RUN_SCRIPT=$(CURDIR)/flow/rem_slice/cluster_views.tcl RUN_LOG_NAME_STEM=views_$$corner & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
