@@ -79,7 +79,9 @@ proc eco_setup_swap {corner target hold_floor max_changes} {
     if {$slack >= $target} {
       break
     }
-    set endpoint [get_full_name [get_property $path_end endpoint]]
+    # The endpoint may be a port, which get_pins does not find by name
+    set endpoint_pin [get_property $path_end endpoint]
+    set endpoint [get_full_name $endpoint_pin]
     set done 0
     foreach stage [eco_path_stages $path_end] {
       lassign $stage delay name
@@ -91,7 +93,7 @@ proc eco_setup_swap {corner target hold_floor max_changes} {
       set master [get_property $cell ref_name]
       foreach candidate [eco_faster_masters $master] {
         replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
-        set new_slack [get_property [get_pins $endpoint] slack_max]
+        set new_slack [get_property $endpoint_pin slack_max]
         set hold [sta::worst_slack -min]
         if {$new_slack > $slack + 0.2 && $hold >= $hold_floor} {
           puts [format "eco: %s %s -> %s (stage %.1f ps), %s slack %.1f -> %.1f ps, hold %.1f ps" \
