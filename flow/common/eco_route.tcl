@@ -46,11 +46,26 @@ proc eco_pins_without_access {log} {
   set file [open $log]
   foreach line [split [read $file] "\n"] {
     if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend pins [string map {\\ {}} $pin]
+      lappend pins $pin
     }
   }
   close $file
   return [lsort -unique $pins]
+}
+
+# Find a pin by the name that the router prints
+# The router escapes brackets, as the database holds the names of this
+# flow's instances; the name is tried as printed and without the escapes.
+proc eco_find_iterm {block name} {
+  set split [string last / $name]
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  foreach candidate [list $inst_name [string map {\\ {}} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    }
+  }
+  return "NULL"
 }
 
 # Reroute the nets of the changed cells, their neighbours' nets and any
@@ -86,6 +101,16 @@ proc eco_reroute {block changed_insts extra_nets log} {
     }
   }
   set changed_nets [lsort -unique [concat $changed_nets [eco_inst_nets $neighbours]]]
+
+  # Nets of the pins that an earlier attempt of this stage found without
+  # access (its log kept as LOG.previous), which would stop the router again
+  foreach name [eco_pins_without_access $log.previous] {
+    set iterm [eco_find_iterm $block $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend changed_nets [$iterm getNet]
+    }
+  }
+  set changed_nets [lsort -unique $changed_nets]
   set rerouted 0
   foreach net $changed_nets {
     if {[$net getWire] ne "NULL"} {
@@ -108,7 +133,7 @@ proc eco_reroute {block changed_insts extra_nets log} {
     }
     set count 0
     foreach name $pins {
-      set iterm [$block findITerm $name]
+      set iterm [eco_find_iterm $block $name]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "eco: DRT-1231 names $name, which is no connected pin"
       }
