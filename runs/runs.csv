@@ -46,3 +46,5 @@ slice-25,rem_slice,192,hierarchical,global route (failed),,,81,,,-13.6,,-11.8,0,
 slice-26,rem_slice,192,hierarchical,global route,,,81,,,1.0,,14.2,0,,slice-25 with the leaves split before the stage on a first global route (21 copies); 850 hold buffers; 29 sinks over 60 ps at the slow corner after the stage's own route (69 on slice-22 routed); 5 partition inputs over 120 ps: one scan input and the four clock pins (to 188.8 ps)
 slice-27,rem_slice,192,hierarchical,global route,,,81,,,4.6,,14.6,0,,slice-26 with a BUFx12 beside each partition clock pin: the pins at 30.3 to 30.6 ps on placement estimates at the slow corner (129 to 189 ps at global route on slice-26); 3485 hold buffers at the clock tree and 956 at global route; 14 sinks over 60 ps (worst 73.3 ps) and 2 partition inputs over 120 ps (worst 176.6 ps) at global route
 slice-28,rem_slice,192,hierarchical,global route,,,81,,,0.15,,12.9,0,,top on the views of cluster-18 with the 120 ps input limit; leaves split on a first global route (199 sinks over 50 ps; 23 copies) and a buffer at each partition clock pin; 715 hold buffers at the clock tree and 457 at global route; 5 sinks over 60 ps at slow (worst 65.5 ps) and no partition input over 120 ps (worst 105.1 ps); not routed
+slice-28r,rem_slice,192,hierarchical,sign-off,,6181,81,62216,82,-34.4,-143.8,-4.8,0,0,slice-28 routed on 12 threads in 2 h 16 min with no violation (14976 after the first pass) on the older partition views; signoff run --record on the views with on-chip variation: SIGNOFF FAIL with 26 groups passed; slack and electrical open (scan inputs into u_cluster2 and 2 scan outputs; hold -4.8 ps at FF on 7 partition inputs; one 135.9 ps partition input; one net at 23.56 fF); clock slew 50.41 ps at TT with no sink over 60 ps; clocks and record failed only on pending rows for items that pass
+slice-28e,rem_slice,192,hierarchical,repair (stopped),,,81,,,5.0,,5.0,0,,slice-eco on slice-28 with the new views: 1 partition input buffered; 37 hold buffers (hold -4.8 to +5.0 ps); 14 threshold swaps and 1 upsizing (setup -25.0 to over +5 ps on its own timing); no clock leaf over 60 ps; reroute of 323 nets stopped twice (escaped pin names; out of memory beside the sign-off run) and a third stopped so that the sign-off run could end within the session

@@ -18,3 +18,25 @@ rem_cluster,setup_slack_ns,0.00629
 rem_cluster,synth_cells,45138
 rem_cluster,timed_endpoints,36150
 rem_cluster,wire_length_um,286425
+rem_slice,bench_cycles,42309
+rem_slice,bench_first_group_mbps,8000
+rem_slice,bench_full_end_ns,40677
+rem_slice,bench_full_start_ns,25224
+rem_slice,bench_idle_end_ns,41788
+rem_slice,bench_idle_start_ns,40788
+rem_slice,bench_last_column_entry_mbps,8000
+rem_slice,bench_report_latency_cycles,11
+rem_slice,bench_throughput_mbps,7998
+rem_slice,cell_area_um2,6181
+rem_slice,core_area_um2,75831
+rem_slice,die_area_um2,80901.6
+rem_slice,excepted_endpoints,364
+rem_slice,exceptions,14
+rem_slice,hold_slack_ns,-0.004766
+rem_slice,max_delays_ns,1
+rem_slice,period_ns,1
+rem_slice,power_mw,146.617
+rem_slice,setup_slack_ns,-0.034435
+rem_slice,synth_cells,28924
+rem_slice,timed_endpoints,39000
+rem_slice,wire_length_um,409261

@@ -157,3 +157,15 @@ repairs hold at both corners on the routed parasitics with a 5 ps margin
 (``SLICE_ECO_HOLD_MARGIN``), ahead of its setup swaps. The scan-input
 setup misses are the kind that sign-off found on slice-22 (-34.7 ps at
 ``u_cluster0/scan_in[1]``).
+
+Idle power on the stand-in
+--------------------------
+
+``scripts/check_idle_power.py`` on the same stand-in (slice-28's
+global-route netlist, its estimated parasitics at the slow corner in place
+of a typical extraction, and cluster-18's routed netlist and SPEF): the
+workload passed on the netlists, activity came from the simulation for
+100% of pins in both windows, and idle standard-cell power was 9.08% of
+full load (limit 15%). The bench's build on the netlists took about an
+hour on two jobs. SRAM power is not counted, and glitches are not seen,
+since the netlist is simulated without delays.

@@ -14,21 +14,26 @@ port, and the rules are written over APB3.
 The design is **not signed off**. The partition is: rebuilt from the RTL as
 changed for the second review of the plan, routed and repaired by two
 threshold swaps on its routed database, it passes `signoff run` in full
-(`SIGNOFF PASS`, cluster-17). The top was built again on the repaired
-partition's views and routed with no violation (slice-22). Its full
-sign-off run fails on three kinds of miss: one setup path of -34.7 ps
-through a long scan-in wire into partition 0, one slow net (342.7 ps against
-320 ps), and clock slew (108.2 ps at the typical corner, 45 of 9,142 sinks
-over 60 ps). The top's repair stage, which buffers such partition inputs,
-upsizes slow drivers and splits slow clock leaves on the routed database,
-was started on it (slice-23) and stopped in the second pass of its reroute
-when the machine that ran it was shut down; the databases of slice-22 and
-cluster-17 were lost with it, and both levels are being built again from
-the committed files. Every miss stands in
-`signoff/pending` with its figure, and the table below says what has been
-measured and what has not.
+(`SIGNOFF PASS`, cluster-17, and again on its rebuild cluster-18). The top
+was routed with no violation on the rebuilt partition's views (slice-28,
+2 h 16 min on twelve threads). Flat timing of the routed top then showed
+that the partition views read every boundary path 31 to 33 ps better than
+the partition's own derated timing, since the timing model carries no
+on-chip variation; the views now carry it (input constraints measured with
+the partition's derates as tables over the pin's edge, and early and late
+factors on the views' arcs in the top's SDC,
+`runs/slice_16_ocv_views.rst`). `signoff run` on the routed top with the new
+views, before its repair stage, fails on scan-path setup (-34.4 ps at the
+slow corner), hold at partition outputs (-4.8 ps at the fast corner), one
+partition input edge (135.9 ps against 120 ps) and clocks (see the table).
+The repair stage on the routed database mends all three on its own timing
+(37 hold buffers, fourteen threshold swaps and one upsizing, a buffer on the
+slow input), but its reroute has not ended in this session: a first attempt
+stopped on a pin name that the router escapes, a second was stopped by the
+machine's memory. Every miss stands in `signoff/pending` with its figure,
+and the table below says what has been measured and what has not.
 
-![Routed rem_slice, supply grid hidden (run slice-22)](doc/images/rem_slice_routed.png)
+![Routed rem_slice, supply grid hidden (run slice-28, before its repair stage)](doc/images/rem_slice_routed.png)
 
 ![Routed rem_cluster from the flow's final report, current RTL (run cluster-16, the same layout as cluster-17 apart from two cells' threshold implant)](doc/images/rem_cluster_routed.png)
 
@@ -36,7 +41,9 @@ measured and what has not.
 
 Runs up to cluster-13 and slice-18 are of the frozen RTL (`08d005c`), and
 cluster-14 and slice-19 onwards of the current RTL. The partition's figures
-are from cluster-17 and the top's from slice-22 unless the row says so.
+are from cluster-17 (cluster-18 gave the same) and the top's from slice-28
+unless the row says so; slice-28 was routed on the old partition views and
+signed off on the new ones (`runs/slice_16_ocv_views.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,16 +57,16 @@ are from cluster-17 and the top's from slice-22 unless the row says so.
 | Placed setup WNS, partition (slow, scan, OCV) | no worse than -50 ps | +126.3 ps; -5.9 ps at global route | cluster-14, cluster-15 |
 | Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps on the frozen RTL; on the current RTL -47.1 ps at clock tree on placement estimates, and +0.15 ps at global route on its parasitics with the routed partition's views (+2.7 ps on slice-22) | slice-06; slice-19, slice-28 |
 | Setup and hold, partition, extracted (every mode and corner) | not negative | +6.3 ps setup (func, slow) after two threshold swaps on the routed database, +8.4 ps hold (func, fast) | cluster-17 |
-| Setup and hold, top, extracted (every mode and corner) | not negative | -34.7 ps setup (func, slow) at `u_cluster0/scan_in[1]` in sign-off; hold +0.96 ps (fast) by a short script on the flow's SPEF; +13.2 and +5.2 ps on the frozen RTL | slice-22 (slice-16) |
-| Flat timing, both levels (slow and fast, both modes) | not negative | -152.0 ps setup (func, slow), hold +8.7 ps, path not read; -53.7 ps on two scan-in paths on the frozen RTL | slice-22 with cluster-17 (slice-16 with cluster-13) |
-| Clock slew at the sinks, top | at most 60 ps (typical) | 108.2 ps, 45 of 9,142 sinks over, in sign-off; 113.0 ps, 89 of 9,030, on the frozen RTL | slice-22 (slice-16) |
-| Detailed route | no violation | partition 0 (2 h 57 min on 8 threads); top 0 (2 h 40 min on 12 threads, beside other runs) | cluster-16, slice-22 |
+| Setup and hold, top, extracted (every mode and corner) | not negative | -34.4 ps setup (func, slow) and -4.8 ps hold (fast) in sign-off on the new views, before the repair stage; the repair stage's own timing on the routed parasitics reached setup over +5 ps and hold +5.0 ps, not yet rerouted; +13.2 and +5.2 ps on the frozen RTL | slice-28 (slice-16) |
+| Flat timing, both levels (slow and fast, both modes) | not negative | -53.4 ps setup (func, slow) on scan inputs into the partitions' scan flops, hold +10.1 ps (slow) and -1.1 ps (fast, func); shift mode passes; one SPEF from the flow for both corners | slice-28 routed with cluster-18 (slice-16 with cluster-13) |
+| Clock slew at the sinks, top | at most 60 ps (typical) | 50.41 ps, 0 of 9,142 sinks over, in sign-off (108.2 ps and 45 sinks over on slice-22); 113.0 ps, 89 of 9,030, on the frozen RTL | slice-28 (slice-16) |
+| Detailed route | no violation | partition 0 (2 h 57 min on 8 threads); top 0 (2 h 16 min on 12 threads) | cluster-16, slice-28 |
 | Die | from the plan | 209.68 x 385.83 um (203.63 x 370.71 um on the frozen RTL) | slice-19 (slice-11) |
 | Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (44,258 flops, 16 through the partitions) and the partition's 4 (2,195 flops each) on the current RTL | slice-28 placed database with cluster-18's final one (slice-14 with cluster-13 on the frozen RTL) |
-| SLVT share | at most 35% | 14.31% (partition, final netlist), 27.47% (top, after synthesis); 10.31% and 28.7% on the frozen RTL | cluster-18, slice-24 synthesis (cluster-13, slice-06) |
+| SLVT share | at most 35% | 14.31% (partition, final netlist), 18.18% (top's routed netlist, 6,816 of 37,492 cells); 10.31% and 28.7% on the frozen RTL | cluster-18, slice-28 routed (cluster-13, slice-06) |
 | Static IR drop | 1.0% partition, 2.0% top | 0.51% partition; 1.49% top under a 40 um bump array on the frozen RTL (sign-off, estimates on typical SRAM views) | cluster-16, slice-16 |
-| Idle power over full load | at most 15% | 8.42% on the routed netlists and SPEF of both levels (frozen RTL); the current RTL not yet measured | slice-16 with cluster-13 |
-| Sign-off | SIGNOFF PASS at each level | partition: `SIGNOFF PASS` (27 checks), again on its rebuild from the committed files (cluster-18). Top: its run was stopped with the machine before its end, after 19 groups had passed and slack failed, electrical and clocks were open, and 7 groups had not ended; no verdict | cluster-17; slice-22 |
+| Idle power over full load | at most 15% | 9.08% on a stand-in of the current RTL (slice-28's global-route netlist and estimated parasitics with cluster-18's routed netlist; the workload passes on them); 8.42% on the routed netlists of the frozen RTL | slice-28 at global route with cluster-18 (slice-16 with cluster-13) |
+| Sign-off | SIGNOFF PASS at each level | partition: `SIGNOFF PASS` (27 checks), again on its rebuild from the committed files (cluster-18). Top: `SIGNOFF FAIL`, 26 groups passed (among them drc, lvs, ir, gatesim, mutants, coverage, clocks' slew and port skew), slack and electrical open under their pending rows, clocks and record failed only on two pending rows that their groups now pass (removed since) | cluster-17; slice-28 routed, before its repair stage |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
 something has a record.
@@ -80,51 +87,42 @@ utilization:
 
 ## Open items
 
-- The top misses sign-off on the current RTL (slice-22) on three kinds of
-  miss: setup -34.7 ps at `u_cluster0/scan_in[1]`, where an unbuffered port
-  wire gives the partition pin a 550 ps edge; one 342.7 ps net; and clock
-  slew (108.2 ps at the typical corner, 45 of 9,142 sinks). Its sign-off run
-  was stopped with the machine before mutants, gatesim, ir, drc, levels,
-  goals and record had ended, so the top has no recorded verdict on the
-  current RTL.
-- The flow now acts on the first and third before routing: the partition
-  views give each input pin a 120 ps transition limit, so that the top's
-  slew repair buffers long wires into partition pins, which had no limit of
-  their own; and `flow/rem_slice/pre_grt.tcl` splits the clock leaves
-  on the parasitics of a first global route, down to 50 ps at the slow
-  corner; each partition clock pin has a buffer of its own beside it (the
-  limit on the views showed 129 to 189 ps there at global route, 30 ps with
-  the buffers on placement estimates). On the views of the rebuilt
-  partition the top reached global route with no overflow, setup +0.15 ps
-  and hold +12.9 ps, no partition input over 120 ps (worst 105.1 ps) and
-  five clock sinks over 60 ps at the slow corner (worst 65.5 ps), against
-  69 sinks and 159 partition inputs on slice-22 once routed (slice-28,
-  `runs/slice_15_input_slew_and_clock_split.rst`). It has not been routed:
-  detailed routing of the top takes 2 h 41 min on 12 threads.
-- The partition's rebuild from the committed files (cluster-18, `make
-  cluster-abstract`) gave the figures of cluster-16 and cluster-17 at every
-  stage, through routing and the same two threshold swaps, and passed
-  `signoff run` again (27 checks).
-- The top's repair stage on slice-22 (slice-23) was stopped in its reroute
-  with the machine; it has not been run again.
-- The databases of cluster-17 and slice-22 were lost with that machine.
-  `make signoff` rebuilds both from the committed files; the figures above
-  name the runs that made them.
+- The top misses sign-off on the current RTL (slice-28, routed, before its
+  repair stage): setup -34.4 ps on scan inputs into the partitions and
+  -22.9 ps to one scan output, hold -4.8 ps at partition inputs at the fast
+  corner, one partition input edge of 135.9 ps against 120 ps and one net of
+  23.56 fF against 23.04 fF. Every other group of `signoff run` passes,
+  clock slew among them (50.41 ps at the typical corner, none of 9,142 sinks
+  over 60 ps).
+- The repair stage (`make slice-eco`) mends the slack and the slow edge on
+  its own timing of the routed parasitics, but its reroute has not ended:
+  the first pass of detailed routing over the repaired top takes over
+  35 minutes on twelve threads, a first attempt stopped on the router's
+  escaped pin names (now handled), and a second was killed when the
+  machine ran out of memory beside the sign-off run
+  (`runs/slice_17_route_and_repair.rst`). The stage does not yet repair
+  capacitance.
+- The partition views carry the partition's on-chip variation since this
+  session (`runs/slice_16_ocv_views.rst`); slice-28 was routed on the
+  views written before, which read the boundary 31 to 33 ps better than the
+  partition itself. The next top built from synthesis on the new views is
+  expected to repair the boundary paths in the flow; that has not been run.
+- Flat timing of slice-28 routed with cluster-18 misses setup by 53.4 ps at
+  the slow corner on scan inputs into the partitions' scan flops, through
+  the partition's own hold buffers on `scan_in`, and hold by 1.1 ps at the
+  fast corner; the scan-input budget of 450 ps leaves these paths no room
+  for those buffers.
+- Idle power has been measured on the current RTL only on a stand-in
+  (slice-28's global-route netlist, 9.08%); the bench's build on the routed
+  netlists was stopped to free memory.
 - Global placement of the top diverged once (GPL-0305, slice-24) and met a
   divergence that it reverted in each later trial (overflow 0.150 at the
   kept snapshot); its cause is not found.
-- Flat timing on slice-22 with cluster-17 read -152.0 ps of setup at the
-  slow corner in the functional mode; the path was not read before the
-  databases were lost. On the frozen RTL the flat misses were scan-in paths
-  with slow edges at the partition pins, which the views take as sharp.
 - Hold inside the partitions read +0.4 ps flat at the slow corner and
   +3.1 ps at the fast one, against +1.6 ps for the partition alone (frozen
   RTL).
-- Idle power and the SLVT share of the top's final netlist have not been
-  measured on the current RTL's routed databases, and the scan shift
-  simulation has run on the top's placed database only.
 - Detailed routing is the long step at both levels (2 h 57 min for the
-  partition on 8 threads, 2 h 41 min for the top on 12).
+  partition on 8 threads, 2 h 16 min for the top on 12).
 - Both levels are larger than the plan: each match cell maps to about 128
   cells. The specification gives the outline and die as built.
 
@@ -154,9 +152,9 @@ Other targets:
 | `make slice-place` | top to placement on the partition's views |
 | `make slice-final` | top to routing, fill and GDS |
 | `make cluster-eco` | repair of the routed partition (threshold and size swaps on setup paths), then its final report and GDS |
-| `make slice-eco` | repair of the routed top (slew and clock slew), then its final report and GDS |
+| `make slice-eco` | repair of the routed top (slew, hold at both corners, setup swaps on all path groups, clock slew), then its final report and GDS |
 | `make cluster-grt`, `make slice-grt` | stop at global route, to judge congestion before detailed routing |
-| `make cluster-abstract` | the partition's LEF and its Liberty at each corner, one corner a session |
+| `make cluster-abstract` | the partition's LEF and its Liberty at each corner, one corner a session (three side by side), with the partition's derated input constraints as tables over the pin's edge and a check that the top's partition derates cover its outputs |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own checks (`scripts/signoff_all.sh`); several hours, not part of CI |
 | `python3 tests/gen_cases.py` | regenerate the bench's cases from the model |
 | `scripts/selftest.sh` | show every own check failing on its bad input |
