@@ -115,6 +115,11 @@ utilization:
 - Idle power has been measured on the current RTL only on a stand-in
   (slice-28's global-route netlist, 9.08%); the bench's build on the routed
   netlists was stopped to free memory.
+- The top's mutants pass, and `signoff` lists four survivors that have no
+  better test yet: `rtl/cluster/rem_hit_queue.sv:72` (the bypass term stuck
+  at 1), `rtl/common/rem_reset_sync.sv:13` (the first stage never reset)
+  and two at `rtl/cluster/rem_match_group.sv:192` (the context gate's
+  enable) (slice-28 sign-off).
 - Global placement of the top diverged once (GPL-0305, slice-24) and met a
   divergence that it reverted in each later trial (overflow 0.150 at the
   kept snapshot); its cause is not found.
