@@ -83,6 +83,10 @@ Own checks on the routed top
 
 - SLVT share of the routed netlist: 6,816 of 37,492 standard cells, 18.18%
   (``scripts/check_slvt.py``, limit 35%).
+- Scan shift (``scripts/check_scan_shift.sh``) on slice-28's routed
+  database with cluster-18's final one: every chain of the partition and of
+  the top shifts (``CHECK PASS``, 54 minutes, most of it the top's 3,270
+  shift cycles in Icarus).
 - Idle power: the build of the bench on the routed netlists was stopped
   with the third repair attempt's start, to free memory; the figure stands
   from the stand-in in ``runs/slice_16_ocv_views.rst``.
