@@ -34,10 +34,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SOURCE_SPEF)
 }
 
-# List the pins over their Liberty transition limit, with each limit
-proc eco_slew_violators {} {
+# List the pins over their Liberty transition (or capacitance) limit, with each limit
+proc eco_slew_violators {{check -max_slew}} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types $check -violators
   set text [sta::redirect_string_end]
   set limits [dict create]
   foreach line [split $text "\n"] {
@@ -121,6 +121,25 @@ dict for {pin_name limit} $violators {
   lappend resized [get_full_name $instance]
 }
 
+# Add a buffer on the load side of a pin, or on the driver side
+proc eco_add_buffer {block name x y iterm side} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [$iterm getNet]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $new_net
+  if {$side eq "load"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+  } else {
+    [$buffer findITerm A] connect $new_net
+    [$buffer findITerm Y] connect $net
+  }
+  return $buffer
+}
+
 # Repair slow point-to-point partition inputs
 # A slow edge at a partition pin slows the first cell inside (a BUFx3 into
 # 37 fF gave 170 ps on a scan input). The views' input constraints grow with
@@ -174,19 +193,68 @@ foreach inst [$block getInsts] {
     set x [expr {([$pin_box xMin] + [$pin_box xMax] + [$driver_box xMin] + [$driver_box xMax]) / 4}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax] + [$driver_box yMin] + [$driver_box yMax]) / 4}]
     set name eco_port_buffer_[llength $port_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set buffer_net [odb::dbNet_create $block ${name}_net]
-    $iterm disconnect
-    $iterm connect $buffer_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffer_net
+    set buffer [eco_add_buffer $block $name $x $y $iterm load]
     puts "eco: [get_full_name $pin] buffered by $name"
     lappend port_buffers $buffer
   }
 }
 puts "eco: [dict size [eco_slew_violators]] pins over their transition limit after resizing"
+
+# Repair drivers near or over their capacitance limit
+# report_check_types -violators missed a 23.69 fF pin against 23.04 that its
+# verbose report and sign-off showed, so the worst pin is taken one at a time
+# from the verbose report. An inverter or buffer is upsized; any other cell
+# (the kit's largest AOI21 has the same 23.04 fF limit at every threshold)
+# gets a buffer beside it that takes over all its loads.
+proc eco_worst_capacitance {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -verbose
+  set text [sta::redirect_string_end]
+  if {![regexp {Pin (\S+) } $text -> pin]
+      || ![regexp {max capacitance\s+([0-9.]+)} $text -> limit]
+      || ![regexp {\ncapacitance\s+([0-9.]+)} $text -> load]} {
+    return {}
+  }
+  return [list $pin $limit $load]
+}
+
+set cap_margin 0.97
+set cap_buffers {}
+for {set round 0} {$round < 20} {incr round} {
+  set worst [eco_worst_capacitance]
+  if {$worst eq ""} {
+    break
+  }
+  lassign $worst pin_name limit load
+  if {$load < $cap_margin * $limit} {
+    break
+  }
+  set pin [get_pins $pin_name]
+  set instance [get_cells -of_objects $pin]
+  set master [get_property $instance ref_name]
+  if {[regexp {^(INVx|BUFx)} $master]} {
+    set chosen [eco_upsize $instance [list $pin] 1e9]
+    if {$chosen eq $master} {
+      puts "eco: [get_full_name $pin] $load fF against $limit fF, $master has no larger size"
+      break
+    }
+    if {[lsearch -exact $resized [get_full_name $instance]] < 0} {
+      lappend resized [get_full_name $instance]
+    }
+    puts "eco: [get_full_name $pin] $load fF against $limit fF, driver $master -> $chosen"
+    continue
+  }
+  set driver [sta::sta_to_db_inst $instance]
+  set iterm [$driver findITerm [regsub {.*/} $pin_name ""]]
+  set box [$driver getBBox]
+  set name eco_cap_buffer_[llength $cap_buffers]
+  set buffer [eco_add_buffer $block $name [$box xMax] [$box yMin] $iterm driver]
+  puts "eco: [get_full_name $pin] $load fF against $limit fF, buffered by $name"
+  lappend cap_buffers $buffer
+}
+set worst [eco_worst_capacitance]
+puts "eco: worst capacitance after repair: [expr {$worst eq "" ? "no pin reported" : $worst}]"
+set port_buffers [concat $port_buffers $cap_buffers]
 
 # Repair hold at both corners on the routed parasitics
 # The partition views carry the partition's own derates at its inputs, and
