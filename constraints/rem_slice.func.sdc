@@ -85,6 +85,15 @@ set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 500 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
+# Scan inputs in functional operation
+# With scan_en held low, the core scan inputs reach only SI pins that their
+# scan flops deselect, so setup from them is false in this mode. Shift mode
+# times them at its own period, and their hold checks stay. The flat timing
+# check (scripts/flat_timing.tcl) confirms that fan-out on the routed netlists.
+if {![info exists ::env(SLICE_SCAN_FREE)] || !$::env(SLICE_SCAN_FREE)} {
+    set_false_path -setup -from $core_scan_in
+}
+
 # Scan ports of the APB chain
 set_input_delay {*}$apb -max 4000 [get_ports {scan_in[19]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[19]}]

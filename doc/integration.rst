@@ -105,6 +105,12 @@ Shift mode runs both clocks at 10 ns with ``scan_en`` high. ``scan_en`` also
 opens every clock gate. Each chain stays in one clock domain, so no lockup
 latch is needed.
 
+In functional mode, setup from the core scan inputs (``scan_in[18:0]``) is
+not timed, because with ``scan_en`` low they reach only SI pins that their
+scan flops deselect. Their hold is timed in both modes, and shift mode times
+their setup at 10 ns. The flat timing check confirms on the routed netlists
+that every endpoint of these inputs is such a pin.
+
 .. list-table:: Scan chains
    :header-rows: 1
    :widths: 20 30 30 20

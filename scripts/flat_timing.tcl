@@ -184,6 +184,39 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 say "read $sdc"
 
+# Check the scan inputs' functional false path
+# The functional SDC drops setup from the core scan inputs, which holds only
+# if each endpoint they reach is the SI pin of a scan flop whose SE is at 0.
+# Their hold paths stay timed, and reach every such endpoint.
+if {$mode eq "func"} {
+  set scan_inputs {}
+  foreach port [get_ports {scan_in[*]}] {
+    if {[get_full_name $port] ne "scan_in\[19\]"} {
+      lappend scan_inputs $port
+    }
+  }
+  set endpoints 0
+  set stray {}
+  foreach port $scan_inputs {
+    foreach end [sta::find_timing_paths -from $port -path_delay min -unconstrained -group_path_count 100000 -endpoint_path_count 1] {
+      incr endpoints
+      set name [get_full_name [$end pin]]
+      set instance [file dirname $name]
+      set enable [get_pins -quiet $instance/SE]
+      if {[file tail $name] ne "SI" || [llength $enable] != 1 || [sta::pin_sim_logic_value $enable] ne "0"} {
+        lappend stray "[get_full_name $port] -> $name"
+      }
+    }
+  }
+  say "[llength $scan_inputs] core scan inputs reach $endpoints endpoints, [llength $stray] of them other than a deselected SI pin"
+  if {$endpoints == 0} {
+    check_fail "cannot run $corner $mode: the core scan inputs reach no endpoint"
+  }
+  if {[llength $stray] > 0} {
+    check_fail "$corner $mode: the core scan inputs' false path is not true, [lindex $stray 0] (and [expr {[llength $stray] - 1}] more)"
+  }
+}
+
 # Report the worst paths
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

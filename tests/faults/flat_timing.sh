@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Flat timing on heavy top parasitics and on a missing partition SPEF
+# Flat timing on heavy top parasitics, a missing partition SPEF and a free scan enable
 
 set -u -o pipefail
 
@@ -71,6 +71,19 @@ if [ $status -ne 0 ] && tail -1 "$WORK/missing.log" | grep -q "^CHECK FAIL: cann
   echo "FAULT CAUGHT: flat_timing.tcl cannot run without the partition's parasitics"
 else
   echo "FAULT MISSED: flat_timing.tcl did not fail as unable to run without the partition's parasitics"
+  missed=1
+fi
+
+# Time functional mode with scan_en left free, so that SE is no longer held at 0
+echo "fault: functional constraints with SLICE_SCAN_FREE=1, scan_en not held low"
+SLICE_SCAN_FREE=1 FLAT_CORNER=slow FLAT_MODE=func \
+  flat_timing scan_free.log "$TOP_NETLIST" "$TOP_SPEF" "$PARTITION_NETLIST" "$PARTITION_SPEF"
+status=$?
+grep -E "core scan inputs|^CHECK" "$WORK/scan_free.log" | sed 's/^/fault:   /'
+if [ $status -ne 0 ] && tail -1 "$WORK/scan_free.log" | grep -q "^CHECK FAIL: slow func: the core scan inputs' false path is not true"; then
+  echo "FAULT CAUGHT: flat_timing.tcl rejects the scan inputs' false path where SE is not held at 0"
+else
+  echo "FAULT MISSED: flat_timing.tcl did not reject the scan inputs' false path with scan_en free"
   missed=1
 fi
 exit $missed
