@@ -56,6 +56,7 @@ cluster_pid=$!
 step quick lock signoff lock
 step quick model python3 -m unittest tests/test_model.py
 step quick cases python3 tests/gen_cases.py --check
+step quick mutant-proof tests/proofs/hit_queue_mutant.sh
 
 wait $layout_pid $slice_pid $cluster_pid
 
