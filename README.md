@@ -65,7 +65,7 @@ signed off on the new ones (`runs/slice_16_ocv_views.rst`).
 | Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (44,258 flops, 16 through the partitions) and the partition's 4 (2,195 flops each) on the current RTL | slice-28 routed database with cluster-18's final one, 54 min (slice-14 with cluster-13 on the frozen RTL) |
 | SLVT share | at most 35% | 14.31% (partition, final netlist), 18.18% (top's routed netlist, 6,816 of 37,492 cells); 10.31% and 28.7% on the frozen RTL | cluster-18, slice-28 routed (cluster-13, slice-06) |
 | Static IR drop | 1.0% partition, 2.0% top | 0.51% partition; 1.49% top under a 40 um bump array on the frozen RTL (sign-off, estimates on typical SRAM views) | cluster-16, slice-16 |
-| Idle power over full load | at most 15% | 9.08% on a stand-in of the current RTL (slice-28's global-route netlist and estimated parasitics with cluster-18's routed netlist; the workload passes on them); 8.42% on the routed netlists of the frozen RTL | slice-28 at global route with cluster-18 (slice-16 with cluster-13) |
+| Idle power over full load | at most 15% | 8.97% on the routed netlists of the current RTL (slice-28 before its repair stage, with cluster-18); 8.42% on the routed netlists of the frozen RTL | slice-28 routed with cluster-18 (slice-16 with cluster-13) |
 | Sign-off | SIGNOFF PASS at each level | partition: `SIGNOFF PASS` (27 checks), again on its rebuild from the committed files (cluster-18). Top: `SIGNOFF FAIL`, 26 groups passed (among them drc, lvs, ir, gatesim, mutants, coverage, clocks' slew and port skew), slack and electrical open under their pending rows, clocks and record failed only on two pending rows that their groups now pass (removed since) | cluster-17; slice-28 routed, before its repair stage |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
@@ -112,9 +112,6 @@ utilization:
   the partition's own hold buffers on `scan_in`, and hold by 1.1 ps at the
   fast corner; the scan-input budget of 450 ps leaves these paths no room
   for those buffers.
-- Idle power has been measured on the current RTL only on a stand-in
-  (slice-28's global-route netlist, 9.08%); the bench's build on the routed
-  netlists was stopped to free memory.
 - The top's mutants pass, and `signoff` lists four survivors that have no
   better test yet: `rtl/cluster/rem_hit_queue.sv:72` (the bypass term stuck
   at 1), `rtl/common/rem_reset_sync.sv:13` (the first stage never reset)
