@@ -61,6 +61,20 @@ set margin 0.9
 set violators [eco_slew_violators]
 puts "eco: [dict size $violators] pins over their transition limit"
 
+# Take the clock tree's non-default rules off before routing again
+# Read back from the database, the root nets' double spacing is judged
+# afresh against the rails: the first complete reroute of slice-28 changed
+# 193 clock nets, and left 883 spacing violations on M1 and M2, 239 of the
+# nets holding such a rule. Routed wires keep their width and spacing.
+set ruled_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled_nets
+  }
+}
+puts "eco: non-default rule taken off $ruled_nets nets"
+
 # Remove the fill, which the resized cells need room from
 remove_fillers
 source $::env(FASTROUTE_TCL)
