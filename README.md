@@ -19,19 +19,24 @@ was routed with no violation on the rebuilt partition's views (slice-28,
 2 h 16 min on twelve threads). Flat timing of the routed top then showed
 that the partition views read every boundary path 31 to 33 ps better than
 the partition's own derated timing, since the timing model carries no
-on-chip variation; the views now carry it (input constraints measured with
-the partition's derates as tables over the pin's edge, and early and late
-factors on the views' arcs in the top's SDC,
-`runs/slice_16_ocv_views.rst`). `signoff run` on the routed top with the new
-views, before its repair stage, fails on scan-path setup (-34.4 ps at the
-slow corner), hold at partition outputs (-4.8 ps at the fast corner), one
-partition input edge (135.9 ps against 120 ps) and clocks (see the table).
-The repair stage on the routed database mends all three on its own timing
-(37 hold buffers, fourteen threshold swaps and one upsizing, a buffer on the
-slow input), but its reroute has not ended in this session: a first attempt
-stopped on a pin name that the router escapes, a second was stopped by the
-machine's memory. Every miss stands in `signoff/pending` with its figure,
-and the table below says what has been measured and what has not.
+on-chip variation; the views now carry it (`runs/slice_16_ocv_views.rst`).
+`signoff run` on the routed top with the new views, before its repair
+stage, failed on setup at scan inputs, hold at partition outputs, one slow
+partition input and one net's capacitance. In functional mode the core scan
+inputs are now out of setup timing, since `scan_en` held low deselects the
+only pins they reach, which flat timing checks on the routed netlists. The
+repair stage (`make slice-eco`) now also repairs capacitance, and its
+reroute ended: 1 h 38 min of detailed routing, with 883
+router violations left, all on clock nets held to their non-default double
+spacing, which sign-off's routing check does not apply. Sign-off of the
+repaired top, run for its timing, routing, DRC and LVS groups only, passes
+setup (+10.3 ps), slew, capacitance, clocks, routing and LVS, and misses
+hold by 11.0 ps at partition outputs: the reroute changed the coupling on
+the partition clock net, so the partitions are clocked 18 ps sooner
+(`runs/slice_18_repair_capacitance_and_scan_inputs.rst`). A whole
+`signoff run` of the repaired top has not been run. Every miss stands in
+`signoff/pending` with its figure, and the table below says what has been
+measured and what has not.
 
 ![Routed rem_slice, supply grid hidden (run slice-28, before its repair stage)](doc/images/rem_slice_routed.png)
 
@@ -57,10 +62,10 @@ signed off on the new ones (`runs/slice_16_ocv_views.rst`).
 | Placed setup WNS, partition (slow, scan, OCV) | no worse than -50 ps | +126.3 ps; -5.9 ps at global route | cluster-14, cluster-15 |
 | Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps on the frozen RTL; on the current RTL -47.1 ps at clock tree on placement estimates, and +0.15 ps at global route on its parasitics with the routed partition's views (+2.7 ps on slice-22) | slice-06; slice-19, slice-28 |
 | Setup and hold, partition, extracted (every mode and corner) | not negative | +6.3 ps setup (func, slow) after two threshold swaps on the routed database, +8.4 ps hold (func, fast) | cluster-17 |
-| Setup and hold, top, extracted (every mode and corner) | not negative | -34.4 ps setup (func, slow) and -4.8 ps hold (fast) in sign-off on the new views, before the repair stage; the repair stage's own timing on the routed parasitics reached setup over +5 ps and hold +5.0 ps, not yet rerouted; +13.2 and +5.2 ps on the frozen RTL | slice-28 (slice-16) |
-| Flat timing, both levels (slow and fast, both modes) | not negative | -53.4 ps setup (func, slow) on scan inputs into the partitions' scan flops, hold +10.1 ps (slow) and -1.1 ps (fast, func); shift mode passes; one SPEF from the flow for both corners | slice-28 routed with cluster-18 (slice-16 with cluster-13) |
+| Setup and hold, top, extracted (every mode and corner) | not negative | +10.3 ps setup and -11.0 ps hold (func, slow; -8.5 ps at typical and fast, 42 to 70 partition outputs) in sign-off after the repair stage, timing groups only; -34.4 ps setup and -4.8 ps hold before it; +13.2 and +5.2 ps on the frozen RTL | slice-28e2 (slice-28, slice-16) |
+| Flat timing, both levels (slow and fast, both modes) | not negative | +5.7 ps setup and -5.1 ps hold (func, slow), -3.1 ps hold (func, fast); shift mode passes; the core scan inputs' 19 endpoints are all deselected SI pins; the top's one SPEF from the flow serves both corners. Before the repair stage: -17.5 ps setup with the scan inputs out of functional setup, -53.4 ps with them in | slice-28e2 with cluster-18 (slice-28, slice-16 with cluster-13) |
 | Clock slew at the sinks, top | at most 60 ps (typical) | 50.41 ps, 0 of 9,142 sinks over, in sign-off (108.2 ps and 45 sinks over on slice-22); 113.0 ps, 89 of 9,030, on the frozen RTL | slice-28 (slice-16) |
-| Detailed route | no violation | partition 0 (2 h 57 min on 8 threads); top 0 (2 h 16 min on 12 threads) | cluster-16, slice-28 |
+| Detailed route | no violation | partition 0 (2 h 57 min on 8 threads); top 0 (2 h 16 min on 12 threads); the top's repair stage left 883 router violations, all of non-default clock spacing, and sign-off's routing check passes | cluster-16, slice-28, slice-28e2 |
 | Die | from the plan | 209.68 x 385.83 um (203.63 x 370.71 um on the frozen RTL) | slice-19 (slice-11) |
 | Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (44,258 flops, 16 through the partitions) and the partition's 4 (2,195 flops each) on the current RTL | slice-28 routed database with cluster-18's final one, 54 min (slice-14 with cluster-13 on the frozen RTL) |
 | SLVT share | at most 35% | 14.31% (partition, final netlist), 18.18% (top's routed netlist, 6,816 of 37,492 cells); 10.31% and 28.7% on the frozen RTL | cluster-18, slice-28 routed (cluster-13, slice-06) |
@@ -87,36 +92,30 @@ utilization:
 
 ## Open items
 
-- The top misses sign-off on the current RTL (slice-28, routed, before its
-  repair stage): setup -34.4 ps on scan inputs into the partitions and
-  -22.9 ps to one scan output, hold -4.8 ps at partition inputs at the fast
-  corner, one partition input edge of 135.9 ps against 120 ps and one net of
-  23.56 fF against 23.04 fF. Every other group of `signoff run` passes,
-  clock slew among them (50.41 ps at the typical corner, none of 9,142 sinks
-  over 60 ps).
-- The repair stage (`make slice-eco`) mends the slack and the slow edge on
-  its own timing of the routed parasitics, but its reroute has not ended:
-  the first pass of detailed routing over the repaired top takes over
-  35 minutes on twelve threads, a first attempt stopped on the router's
-  escaped pin names (now handled), and a second was killed when the
-  machine ran out of memory beside the sign-off run
-  (`runs/slice_17_route_and_repair.rst`). The stage does not yet repair
-  capacitance.
-- The partition views carry the partition's on-chip variation since this
-  session (`runs/slice_16_ocv_views.rst`); slice-28 was routed on the
-  views written before, which read the boundary 31 to 33 ps better than the
-  partition itself. The next top built from synthesis on the new views is
-  expected to repair the boundary paths in the flow; that has not been run.
-- Flat timing of slice-28 routed with cluster-18 misses setup by 53.4 ps at
-  the slow corner on scan inputs into the partitions' scan flops, through
-  the partition's own hold buffers on `scan_in`, and hold by 1.1 ps at the
-  fast corner; the scan-input budget of 450 ps leaves these paths no room
-  for those buffers.
-- The top's mutants pass, and `signoff` lists four survivors that have no
-  better test yet: `rtl/cluster/rem_hit_queue.sv:72` (the bypass term stuck
-  at 1), `rtl/common/rem_reset_sync.sv:13` (the first stage never reset)
-  and two at `rtl/cluster/rem_match_group.sv:192` (the context gate's
-  enable) (slice-28 sign-off).
+- The top misses hold by 11.0 ps at the slow corner (8.5 ps at typical and
+  fast) on 42 to 70 partition outputs into the spine, after its repair
+  stage (slice-28e2, sign-off timing groups only). Its reroute changed the
+  nets beside the partition clock net, whose extracted load fell from 51.8
+  to 45.0 fF, so the partitions are clocked 18 ps sooner; the stage's 5 ps
+  hold margin, judged on the parasitics before the reroute, cannot cover
+  that. Setup, slew, capacitance, clocks, routing and LVS pass there.
+- The repair stage's reroute touched 763 nets against the 332 it took off,
+  193 of them clock nets, and ended with 883 router violations of the
+  clock tree's non-default spacing. The stage now takes those rules off
+  before it routes; it has not been run with that change.
+- A whole `signoff run --record` of the repaired top has not been run.
+- Flat timing of the repaired top with cluster-18 misses hold by 5.1 ps at
+  the slow corner and 3.1 ps at the fast one (functional mode); setup
+  passes everywhere.
+- The partition views carry the partition's on-chip variation since
+  `runs/slice_16_ocv_views.rst`; slice-28 was routed on the views written
+  before. A top built from synthesis on the new views has not been run.
+- The top's mutants pass with four survivors that no test within the
+  specification can catch (`runs/checks_02_mutant_survivors.rst`): one is
+  proved equal to the original (`tests/proofs/hit_queue_mutant.sh`), one
+  only moves an APB answer by one wait state, and two change a context
+  register that every packet's first byte loads again. The APB one would be
+  an unsynchronized reset release in silicon, which no simulation shows.
 - Global placement of the top diverged once (GPL-0305, slice-24) and met a
   divergence that it reverted in each later trial (overflow 0.150 at the
   kept snapshot); its cause is not found.
