@@ -171,13 +171,15 @@ The stage's 5 ps hold margin cannot cover a change of that size, which only
 the extraction after routing shows.
 
 Sign-off's routing check held the non-default nets to the LEF's spacing and
-passed, and so did LVS (``signoff run -j 8 --only routing,drc,lvs``):
+passed, and so did DRC and LVS (``signoff run -j 8 --only routing,drc,lvs``,
+48 minutes):
 
 .. code-block:: text
 
    PASS  routing      6 of 6 items passed, 894 s
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
    PASS  lvs          7 of 7 items passed, 922 s
+   PASS  drc          3 of 3 items passed, 2879 s
 
 So the 883 router violations are of the tree's own double spacing only.
 
@@ -226,3 +228,18 @@ Scan shift and idle power were not run on it.
 The next repair round needs a hold margin that covers the reroute's change
 to the partitions' clock, or a reroute that leaves the nets beside the
 partition clock net alone; the rules change above should cut the rip-up.
+
+A quick test of a fix without new wires was run in a session that loads the
+repaired database as the repair stage does, with sign-off's extracted SPEF
+and the flow's SDC (scan inputs still timed there, so its setup figure is
+not sign-off's). Swapping the four ``clk_partition_u_cluster*`` buffers
+from LVT to RVT delays the partitions' clock:
+
+.. code-block:: text
+
+   judge: before setup -51.8 hold -11.0
+   judge: partition buffers R setup -32.2 hold -3.7
+   judge: partition buffers SL setup -62.5 hold -21.7
+
+The swap wins 7.3 ps of hold and leaves -3.7 ps, so it does not close hold
+alone, and it was not applied.

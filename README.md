@@ -30,7 +30,7 @@ reroute ended: 1 h 38 min of detailed routing, with 883
 router violations left, all on clock nets held to their non-default double
 spacing, which sign-off's routing check does not apply. Sign-off of the
 repaired top, run for its timing, routing, DRC and LVS groups only, passes
-setup (+10.3 ps), slew, capacitance, clocks, routing and LVS, and misses
+setup (+10.3 ps), slew, capacitance, clocks, routing, DRC and LVS, and misses
 hold by 11.0 ps at partition outputs: the reroute changed the coupling on
 the partition clock net, so the partitions are clocked 18 ps sooner
 (`runs/slice_18_repair_capacitance_and_scan_inputs.rst`). A whole
@@ -71,7 +71,7 @@ signed off on the new ones (`runs/slice_16_ocv_views.rst`).
 | SLVT share | at most 35% | 14.31% (partition, final netlist), 18.18% (top's routed netlist, 6,816 of 37,492 cells); 10.31% and 28.7% on the frozen RTL | cluster-18, slice-28 routed (cluster-13, slice-06) |
 | Static IR drop | 1.0% partition, 2.0% top | 0.51% partition; 1.49% top under a 40 um bump array on the frozen RTL (sign-off, estimates on typical SRAM views) | cluster-16, slice-16 |
 | Idle power over full load | at most 15% | 8.97% on the routed netlists of the current RTL (slice-28 before its repair stage, with cluster-18); 8.42% on the routed netlists of the frozen RTL | slice-28 routed with cluster-18 (slice-16 with cluster-13) |
-| Sign-off | SIGNOFF PASS at each level | partition: `SIGNOFF PASS` (27 checks), again on its rebuild from the committed files (cluster-18). Top: `SIGNOFF FAIL`, 26 groups passed (among them drc, lvs, ir, gatesim, mutants, coverage, clocks' slew and port skew), slack and electrical open under their pending rows, clocks and record failed only on two pending rows that their groups now pass (removed since) | cluster-17; slice-28 routed, before its repair stage |
+| Sign-off | SIGNOFF PASS at each level | partition: `SIGNOFF PASS` (27 checks), again on its rebuild from the committed files (cluster-18). Top after its repair stage, with `--only` on the timing, routing, drc and lvs groups: all pass but slack (hold -11.0 ps); no whole run yet. Top before it: `SIGNOFF FAIL`, 26 groups passed (among them drc, lvs, ir, gatesim, mutants, coverage), slack and electrical open | cluster-17; slice-28e2; slice-28 routed |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
 something has a record.
@@ -98,7 +98,7 @@ utilization:
   nets beside the partition clock net, whose extracted load fell from 51.8
   to 45.0 fF, so the partitions are clocked 18 ps sooner; the stage's 5 ps
   hold margin, judged on the parasitics before the reroute, cannot cover
-  that. Setup, slew, capacitance, clocks, routing and LVS pass there.
+  that. Setup, slew, capacitance, clocks, routing, DRC and LVS pass there.
 - The repair stage's reroute touched 763 nets against the 332 it took off,
   193 of them clock nets, and ended with 883 router violations of the
   clock tree's non-default spacing. The stage now takes those rules off
@@ -141,7 +141,8 @@ The test command, which CI runs on every landing, is:
 
 It runs the bench, coverage and mutants at both levels through `signoff`, the
 partition through global placement, `signoff run --early` at both levels, the
-model's own tests and the floorplan check, and ends with a line
+model's own tests, the floorplan check and the equivalence proof of a
+surviving mutant (`tests/proofs/`), and ends with a line
 `N passed, N failed`.
 
 Other targets:
@@ -153,7 +154,7 @@ Other targets:
 | `make slice-place` | top to placement on the partition's views |
 | `make slice-final` | top to routing, fill and GDS |
 | `make cluster-eco` | repair of the routed partition (threshold and size swaps on setup paths), then its final report and GDS |
-| `make slice-eco` | repair of the routed top (slew, hold at both corners, setup swaps on all path groups, clock slew), then its final report and GDS |
+| `make slice-eco` | repair of the routed top (slew, capacitance, hold at both corners, setup swaps on all path groups, clock slew), then its final report and GDS |
 | `make cluster-grt`, `make slice-grt` | stop at global route, to judge congestion before detailed routing |
 | `make cluster-abstract` | the partition's LEF and its Liberty at each corner, one corner a session (three side by side), with the partition's derated input constraints as tables over the pin's edge and a check that the top's partition derates cover its outputs |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own checks (`scripts/signoff_all.sh`); several hours, not part of CI |
@@ -165,7 +166,7 @@ Other targets:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, wrappers and the project's own SRAM models |
-| `tb/`, `tests/` | testbench, cases from the reference model in `model/`, own checks' bad inputs |
+| `tb/`, `tests/` | testbench, cases from the reference model in `model/`, own checks' bad inputs, equivalence proofs |
 | `constraints/`, `flow/` | SDC by mode, ORFS configurations, floorplan, grid, scan and stage hooks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, SLVT share, idle power, flat timing) |
