@@ -198,7 +198,10 @@ Flat timing of the repaired netlist and the flow's SPEF with cluster-18's:
    CHECK FAIL: slow func: setup 5.7 ps, hold -5.1 ps (and 1 more)
 
 SLVT share of the repaired netlist: 6,823 of 37,531 standard cells, 18.18%.
-Scan shift and idle power were not run on it.
+Scan shift on the repaired database with cluster-18's passes, with every
+chain of both levels shifting (``CHECK PASS``, 45 minutes), so the buffer
+added on ``u_cluster2/scan_in[1]`` and the hold buffers keep the chains
+whole. Idle power was not run on it.
 
 .. list-table:: slice-28 before and after the repair stage
    :header-rows: 1

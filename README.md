@@ -67,7 +67,7 @@ signed off on the new ones (`runs/slice_16_ocv_views.rst`).
 | Clock slew at the sinks, top | at most 60 ps (typical) | 50.41 ps, 0 of 9,142 sinks over, in sign-off (108.2 ps and 45 sinks over on slice-22); 113.0 ps, 89 of 9,030, on the frozen RTL | slice-28 (slice-16) |
 | Detailed route | no violation | partition 0 (2 h 57 min on 8 threads); top 0 (2 h 16 min on 12 threads); the top's repair stage left 883 router violations, all of non-default clock spacing, and sign-off's routing check passes | cluster-16, slice-28, slice-28e2 |
 | Die | from the plan | 209.68 x 385.83 um (203.63 x 370.71 um on the frozen RTL) | slice-19 (slice-11) |
-| Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (44,258 flops, 16 through the partitions) and the partition's 4 (2,195 flops each) on the current RTL | slice-28 routed database with cluster-18's final one, 54 min (slice-14 with cluster-13 on the frozen RTL) |
+| Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (44,258 flops, 16 through the partitions) and the partition's 4 (2,195 flops each) on the current RTL, on the repaired top too | slice-28e2 and slice-28 routed with cluster-18's final database, 54 min each (slice-14 with cluster-13 on the frozen RTL) |
 | SLVT share | at most 35% | 14.31% (partition, final netlist), 18.18% (top's routed netlist, 6,816 of 37,492 cells); 10.31% and 28.7% on the frozen RTL | cluster-18, slice-28 routed (cluster-13, slice-06) |
 | Static IR drop | 1.0% partition, 2.0% top | 0.51% partition; 1.49% top under a 40 um bump array on the frozen RTL (sign-off, estimates on typical SRAM views) | cluster-16, slice-16 |
 | Idle power over full load | at most 15% | 8.97% on the routed netlists of the current RTL (slice-28 before its repair stage, with cluster-18); 8.42% on the routed netlists of the frozen RTL | slice-28 routed with cluster-18 (slice-16 with cluster-13) |
