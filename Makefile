@@ -75,6 +75,7 @@ cluster-eco: cluster-final
 	ECO_SOURCE_ODB=$(CURDIR)/$(CLUSTER_RESULTS)/6_final.odb ECO_SOURCE_SDC=$(CURDIR)/$(CLUSTER_RESULTS)/6_final.sdc \
 	ECO_SOURCE_SPEF=$(CURDIR)/$(CLUSTER_RESULTS)/6_final.spef ECO_SETUP_TARGET=$(CLUSTER_ECO_SETUP_TARGET) \
 	ECO_HOLD_FLOOR=$(CLUSTER_ECO_HOLD_FLOOR) ECO_LOG=$(CURDIR)/$(CLUSTER_WORK)/logs/asap7/rem_cluster/eco/5_4_eco.log \
+	  bash flow/common/eco_attempts.sh $(CURDIR)/$(CLUSTER_WORK)/logs/asap7/rem_cluster/eco/5_4_eco.log \
 	  $(CLUSTER_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rem_cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(CLUSTER_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 

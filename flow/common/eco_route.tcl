@@ -73,9 +73,8 @@ proc eco_find_iterm {block name} {
 # A cell placed or widened beside a routed cell can block the access points
 # of that cell's pins, and the router then stops with DRT-1231 on nets that
 # were not touched. Every signal net of a cell within a row height of a
-# changed cell is routed again. Should the router still stop so, the nets of
-# the pins that it names lose their wires too, and it runs again, up to
-# three times.
+# changed cell is routed again. Should the router still stop so, the stage
+# stops, and its next attempt reroutes the nets of the pins named.
 proc eco_reroute {block changed_insts extra_nets log} {
   set changed_nets [concat $extra_nets [eco_inst_nets $changed_insts]]
   set dbu [$block getDbUnitsPerMicron]
@@ -121,30 +120,28 @@ proc eco_reroute {block changed_insts extra_nets log} {
   puts "eco: [llength $neighbours] cells beside the changed ones, $rerouted nets to reroute"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
+  # A router stopped by DRT-1231 keeps the wires of its first passes, and
+  # routed again in the same session it leaves their violations standing
+  # (1,009 shorts and spacing violations on slice-28 over 64 passes). The
+  # stage stops instead, and flow/common/eco_attempts.sh runs it again with
+  # the log kept as LOG.previous, whose pins' nets then lose their wires
+  # before the first pass.
   set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-      break
-    }
+  if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
     flush stdout
     set pins [eco_pins_without_access $log]
-    if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
-      error "eco: detailed route stopped: $message"
+    if {[string match *DRT-1231* $message] && [llength $pins] > 0} {
+      puts "eco: DRT-1231 on [llength $pins] pins ([join $pins {, }]); the stage stops, to run again with their nets rerouted from the start"
     }
-    set count 0
-    foreach name $pins {
-      set iterm [eco_find_iterm $block $name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: DRT-1231 names $name, which is no connected pin"
-      }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-    puts "eco: DRT-1231 on [llength $pins] pins ([join $pins {, }]); $count nets lose their wires, route again"
+    error "eco: detailed route stopped: $message"
   }
+  set violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all {violation type:} [read $file]]
+    close $file
+  }
+  puts "eco: detailed route left $violations violations ($drc_report)"
   if {![design_is_routed]} {
     error "eco: nets left unrouted"
   }

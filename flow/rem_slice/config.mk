@@ -25,7 +25,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Partition views, written by make slice-cluster-views from the partition's database
-CLUSTER_VIEWS    ?= build/rem_slice/cluster_views
+CLUSTER_VIEWS    ?= $(WORK_HOME)/cluster_views
 CLUSTER_LEF      ?= $(CLUSTER_VIEWS)/rem_cluster.lef
 export CLUSTER_SLOW_LIB ?= $(CLUSTER_VIEWS)/rem_cluster_slow.lib
 CLUSTER_FAST_LIB ?= $(CLUSTER_VIEWS)/rem_cluster_fast.lib

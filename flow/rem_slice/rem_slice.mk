@@ -13,7 +13,7 @@ SLICE_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   SLICE_SCAN_FREE=1
 
 .PHONY: slice-liberty slice-synth slice-plan slice-floorplan slice-place slice-check-place
-.PHONY: slice-cts slice-grt slice-route slice-final slice-eco slice-image slice-early slice-cluster-views
+.PHONY: slice-cts slice-grt slice-route slice-final slice-eco1 slice-eco slice-image slice-early slice-cluster-views
 
 # Position store view
 slice-liberty:
@@ -51,9 +51,17 @@ slice-route: slice-grt
 slice-final: slice-route
 	$(SLICE_FLOW) finish
 
-# Repair of the routed top, written as the fill stage of the eco variant and
-# taken from there through the final report and GDS
-SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/rem_slice/eco
+# Repair of the routed top, in two rounds, each written as the fill stage of
+# its variant and taken from there through the final report and GDS: the
+# first (eco1) on the routed top, the second (eco) on the first's database
+# and extracted wires. Rerouting a net changes the coupling of the wires
+# beside it: after one round on slice-28, the partition clock net lost 6.8 fF
+# of its 51.8 without being rerouted itself, which clocked the partitions
+# 18 ps sooner and left 11 ps of hold to repair at their outputs. The second
+# round repairs what the first one's reroute moved; with nothing to repair it
+# passes the database on unchanged.
+SLICE_ECO1_RESULTS = $(SLICE_WORK)/results/asap7/rem_slice/eco1
+SLICE_ECO_RESULTS  = $(SLICE_WORK)/results/asap7/rem_slice/eco
 
 # Clock sink transition to repair to, in ps at the slow corner, where the
 # specification's 60 ps limit holds at the typical one (about 1.2 times faster)
@@ -68,13 +76,23 @@ SLICE_ECO_HOLD_FLOOR   = 5
 
 # Hold margin of the repair, in ps at both corners
 SLICE_ECO_HOLD_MARGIN  = 5
-slice-eco: slice-final
-	ECO_SOURCE_ODB=$(CURDIR)/$(SLICE_RESULTS)/6_final.odb ECO_SOURCE_SDC=$(CURDIR)/$(SLICE_RESULTS)/6_final.sdc \
-	ECO_SOURCE_SPEF=$(CURDIR)/$(SLICE_RESULTS)/6_final.spef ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) ECO_PORT_SLEW=$(SLICE_ECO_PORT_SLEW) \
+
+# One round: $(1) source results, $(2) variant
+define slice_eco_round
+	ECO_SOURCE_ODB=$(CURDIR)/$(1)/6_final.odb ECO_SOURCE_SDC=$(CURDIR)/$(1)/6_1_fill.sdc \
+	ECO_SOURCE_SPEF=$(CURDIR)/$(1)/6_final.spef ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) ECO_PORT_SLEW=$(SLICE_ECO_PORT_SLEW) \
 	ECO_SETUP_TARGET=$(SLICE_ECO_SETUP_TARGET) ECO_HOLD_FLOOR=$(SLICE_ECO_HOLD_FLOOR) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
-	ECO_LOG=$(CURDIR)/$(SLICE_WORK)/logs/asap7/rem_slice/eco/5_4_eco.log \
-	  $(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rem_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	ECO_LOG=$(CURDIR)/$(SLICE_WORK)/logs/asap7/rem_slice/$(2)/5_4_eco.log \
+	  bash flow/common/eco_attempts.sh $(CURDIR)/$(SLICE_WORK)/logs/asap7/rem_slice/$(2)/5_4_eco.log \
+	  $(SLICE_FLOW) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/rem_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(SLICE_FLOW) FLOW_VARIANT=$(2) do-6_report do-gds
+endef
+
+slice-eco1: slice-final
+	$(call slice_eco_round,$(SLICE_RESULTS),eco1)
+
+slice-eco: slice-eco1
+	$(call slice_eco_round,$(SLICE_ECO1_RESULTS),eco)
 
 slice-image:
 	SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_IMAGE=doc/images/rem_slice_placed.png \
