@@ -252,6 +252,14 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "each reset is asserted asynchronously and released through its own two-flop synchroniser"
 
+# Core scan inputs in functional mode, where the SDC drops their setup
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_cluster*.scan_in"]
+modes = ["func"]
+reason = "with scan_en held low every flop that a core scan input reaches takes it only at a deselected SI pin, inside the partitions as at the top; scripts/flat_timing.tcl checks each endpoint on the final netlists of both levels"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
