@@ -94,10 +94,14 @@ cluster-image:
 
 # Both levels from a clean checkout to GDS, then the sign-off command and the
 # project's own checks on them. It takes several hours and is not part of CI.
+# The thread counts are those of the recorded runs (the partition on 8, the
+# top on 12): the detailed router gives the same result only at the same count.
+SIGNOFF_CLUSTER_CORES ?= 8
+SIGNOFF_SLICE_CORES   ?= 12
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory cluster-abstract
-	$(MAKE) --no-print-directory slice-eco
+	$(MAKE) --no-print-directory cluster-abstract NUM_CORES=$(SIGNOFF_CLUSTER_CORES)
+	$(MAKE) --no-print-directory slice-eco SLICE_CORES=$(SIGNOFF_SLICE_CORES)
 	bash scripts/signoff_all.sh
 
 # Checks run on every landing: bench and mutants at both levels, the

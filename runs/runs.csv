@@ -49,3 +49,5 @@ slice-28,rem_slice,192,hierarchical,global route,,,81,,,0.15,,12.9,0,,top on the
 slice-28r,rem_slice,192,hierarchical,sign-off,,6181,81,62216,82,-34.4,-143.8,-4.8,0,0,slice-28 routed on 12 threads in 2 h 16 min with no violation (14976 after the first pass) on the older partition views; signoff run --record on the views with on-chip variation: SIGNOFF FAIL with 26 groups passed; slack and electrical open (scan inputs into u_cluster2 and 2 scan outputs; hold -4.8 ps at FF on 7 partition inputs; one 135.9 ps partition input; one net at 23.56 fF); clock slew 50.41 ps at TT with no sink over 60 ps; clocks and record failed only on pending rows for items that pass
 slice-28e,rem_slice,192,hierarchical,repair (stopped),,,81,,,5.0,,5.0,0,,slice-eco on slice-28 with the new views: 1 partition input buffered; 37 hold buffers (hold -4.8 to +5.0 ps); 14 threshold swaps and 1 upsizing (setup -25.0 to over +5 ps on its own timing); no clock leaf over 60 ps; reroute of 323 nets stopped twice (escaped pin names; out of memory beside the sign-off run) and a third stopped so that the sign-off run could end within the session
 slice-28e2,rem_slice,192,hierarchical,repair (routed),,,81,,,10.3,,-11.0,0,0,repair stage again on slice-28 with capacitance repair (1 buffer) and 2 port buffers; 37 hold buffers and 15 swaps as slice-28e; reroute ended after 64 iterations in 1 h 38 min with 883 router violations on non-default clock spacing (sign-off routing; DRC and LVS pass); sign-off timing groups only: setup +10.3 ps; electrical and clocks pass; hold -11.0 ps at SS on 42 partition outputs (partition clock 18 ps sooner after extraction)
+slice-28e3,rem_slice,192,hierarchical,repair round one (routed),,,81,,,11.2,0.0,-12.8,0,0,make slice-eco1 on slice-28 with the views carrying on-chip variation: the edits of slice-28e2 (1 capacitance buffer; 2 port buffers; 37 hold buffers; 14 threshold swaps and 1 upsizing); first attempt stopped on DRT-1231 and the stage ran again with those pins' nets rerouted: 0 violations after 23 min 49 s on 12 threads; sign-off timing groups only: hold -12.8 ps at SS on 43 partition outputs (partition clock net 51.76 to 44.97 fF after the port buffer moved net12701 off it)
+slice-28e4,rem_slice,192,hierarchical,repair round two (routed),,,81,,,11.2,0.0,5.2,0,0,make slice-eco on slice-28e3 and its extracted wires: 149 hold buffers (-12.8 to +5.1 ps on the flow's parasitics); 3 threshold swaps on the scan-input path into u_cluster2; 467 nets rerouted to 0 violations in 24 min 12 s on 12 threads; sign-off timing groups and crossings pass alone (setup +11.2 ps and hold +5.2 ps at every corner and mode); flat timing +5.2 ps setup and +6.1 ps hold; SLVT 18.11%; whole signoff run not finished (one stopped at crossings and one ended with the machine)

@@ -246,3 +246,17 @@ from LVT to RVT delays the partitions' clock:
 
 The swap wins 7.3 ps of hold and leaves -3.7 ps, so it does not close hold
 alone, and it was not applied.
+
+Later findings
+--------------
+
+Two readings above were corrected by the next runs
+(``runs/slice_19_two_repair_rounds.rst``). The 9.9 fF of coupling that
+``clk_partition_centre_net`` lost came from one net, the wire into
+``u_cluster2/scan_in[1]`` that this stage buffers, not from neighbouring nets
+routed again. The 883 router violations stood unchanged from the pass at
+which the first routing attempt stopped on DRT-1231, since the stage routed
+again in the same session. A route of the same edits with the rules taken
+off and without that second call ended with none, so the earlier reading,
+that the router could not route the clock nets again with double spacing,
+is not borne out; which of the two changes mattered was not separated.

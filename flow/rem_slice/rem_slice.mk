@@ -13,7 +13,7 @@ SLICE_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   SLICE_SCAN_FREE=1
 
 .PHONY: slice-liberty slice-synth slice-plan slice-floorplan slice-place slice-check-place
-.PHONY: slice-cts slice-grt slice-route slice-final slice-eco1 slice-eco slice-image slice-early slice-cluster-views
+.PHONY: slice-cts slice-grt slice-route slice-final slice-eco1 slice-eco slice-image slice-image-routed slice-early slice-cluster-views
 
 # Position store view
 slice-liberty:
@@ -97,6 +97,11 @@ slice-eco: slice-eco1
 slice-image:
 	SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_IMAGE=doc/images/rem_slice_placed.png \
 	  $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rem_slice/save_image.tcl
+
+# Picture of the repaired routed top, supply grid hidden
+slice-image-routed:
+	SLICE_ODB=$(SLICE_ECO_RESULTS)/6_final.odb SLICE_IMAGE=doc/images/rem_slice_routed.png \
+	  $(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rem_slice/save_image.tcl RUN_LOG_NAME_STEM=image
 
 # Constraints and taps against the limits, on the placed database
 slice-early:

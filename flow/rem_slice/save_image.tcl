@@ -1,6 +1,6 @@
-# Picture of the placed slice
+# Picture of the slice from a placed or routed database
 
-# Load the placed database
+# Load the database
 read_db $::env(SLICE_ODB)
 
 # Show cells, macros and pins, without the supply grid and wires

@@ -11,34 +11,32 @@ port, and the rules are written over APB3.
 
 ![Placed rem_slice: four partitions around the spine and its eight SRAMs](doc/images/rem_slice_placed.png)
 
-The design is **not signed off**. The partition is: rebuilt from the RTL as
-changed for the second review of the plan, routed and repaired by two
-threshold swaps on its routed database, it passes `signoff run` in full
-(`SIGNOFF PASS`, cluster-17, and again on its rebuild cluster-18). The top
-was routed with no violation on the rebuilt partition's views (slice-28,
-2 h 16 min on twelve threads). Flat timing of the routed top then showed
-that the partition views read every boundary path 31 to 33 ps better than
-the partition's own derated timing, since the timing model carries no
-on-chip variation; the views now carry it (`runs/slice_16_ocv_views.rst`).
-`signoff run` on the routed top with the new views, before its repair
-stage, failed on setup at scan inputs, hold at partition outputs, one slow
-partition input and one net's capacitance. In functional mode the core scan
-inputs are now out of setup timing, since `scan_en` held low deselects the
-only pins they reach, which flat timing checks on the routed netlists. The
-repair stage (`make slice-eco`) now also repairs capacitance, and its
-reroute ended: 1 h 38 min of detailed routing, with 883
-router violations left, all on clock nets held to their non-default double
-spacing, which sign-off's routing check does not apply. Sign-off of the
-repaired top, run for its timing, routing, DRC and LVS groups only, passes
-setup (+10.3 ps), slew, capacitance, clocks, routing, DRC and LVS, and misses
-hold by 11.0 ps at partition outputs: the reroute changed the coupling on
-the partition clock net, so the partitions are clocked 18 ps sooner
-(`runs/slice_18_repair_capacitance_and_scan_inputs.rst`). A whole
-`signoff run` of the repaired top has not been run. Every miss stands in
-`signoff/pending` with its figure, and the table below says what has been
-measured and what has not.
+The design is **not signed off**: the partition is, and the top has not
+had a whole `signoff run` since its repair. The partition, rebuilt from the
+RTL as changed for the second review of the plan, routed and repaired by two
+threshold swaps on its routed database, passes `signoff run` in full
+(`SIGNOFF PASS`, cluster-17, and again on its rebuild from the committed
+files, cluster-18). The top was routed with no violation on the rebuilt
+partition's views (slice-28, 2 h 16 min on twelve threads); `signoff run
+--record` on it, with partition views that carry the partition's on-chip
+variation (`runs/slice_16_ocv_views.rst`), gave `SIGNOFF FAIL` with 26
+groups passed, on setup at scan inputs, hold at partition outputs, one slow
+partition input and one net's capacitance. The repair stage (`make
+slice-eco`) now runs in two rounds, the second on the first round's
+extracted wires, since the first round's own port buffer moved a wire off
+the partition clock net and clocked the partitions 18 ps sooner
+(`runs/slice_19_two_repair_rounds.rst`). Both rounds routed to no violation
+in 24 minutes each. On the result (slice-28e4), sign-off's timing groups
+pass at every corner in both modes (setup +11.2 ps, hold +5.2 ps), with
+electrical, clocks, the constraint groups and crossings; flat timing across
+both levels passes (setup +5.2 ps, hold +6.1 ps). Its whole `signoff run
+--record` was started twice: the first stopped at a crossings failure,
+since mended, and the second ended with the machine, before it finished,
+and that database is gone with it. `signoff/pending` is empty, since no
+group is known to fail, and the table below says what has been measured
+and what has not.
 
-![Routed rem_slice, supply grid hidden (run slice-28, before its repair stage)](doc/images/rem_slice_routed.png)
+![Routed rem_slice after its two repair rounds, supply grid hidden (run slice-28e4)](doc/images/rem_slice_routed.png)
 
 ![Routed rem_cluster from the flow's final report, current RTL (run cluster-16, the same layout as cluster-17 apart from two cells' threshold implant)](doc/images/rem_cluster_routed.png)
 
@@ -47,8 +45,9 @@ measured and what has not.
 Runs up to cluster-13 and slice-18 are of the frozen RTL (`08d005c`), and
 cluster-14 and slice-19 onwards of the current RTL. The partition's figures
 are from cluster-17 (cluster-18 gave the same) and the top's from slice-28
-unless the row says so; slice-28 was routed on the old partition views and
-signed off on the new ones (`runs/slice_16_ocv_views.rst`).
+and its repair rounds (slice-28e3, slice-28e4) unless the row says so;
+slice-28 was routed on the old partition views and repaired and signed off
+on the new ones (`runs/slice_16_ocv_views.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,16 +61,16 @@ signed off on the new ones (`runs/slice_16_ocv_views.rst`).
 | Placed setup WNS, partition (slow, scan, OCV) | no worse than -50 ps | +126.3 ps; -5.9 ps at global route | cluster-14, cluster-15 |
 | Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps on the frozen RTL; on the current RTL -47.1 ps at clock tree on placement estimates, and +0.15 ps at global route on its parasitics with the routed partition's views (+2.7 ps on slice-22) | slice-06; slice-19, slice-28 |
 | Setup and hold, partition, extracted (every mode and corner) | not negative | +6.3 ps setup (func, slow) after two threshold swaps on the routed database, +8.4 ps hold (func, fast) | cluster-17 |
-| Setup and hold, top, extracted (every mode and corner) | not negative | +10.3 ps setup and -11.0 ps hold (func, slow; -8.5 ps at typical and fast, 42 to 70 partition outputs) in sign-off after the repair stage, timing groups only; -34.4 ps setup and -4.8 ps hold before it; +13.2 and +5.2 ps on the frozen RTL | slice-28e2 (slice-28, slice-16) |
-| Flat timing, both levels (slow and fast, both modes) | not negative | +5.7 ps setup and -5.1 ps hold (func, slow), -3.1 ps hold (func, fast); shift mode passes; the core scan inputs' 19 endpoints are all deselected SI pins; the top's one SPEF from the flow serves both corners. Before the repair stage: -17.5 ps setup with the scan inputs out of functional setup, -53.4 ps with them in | slice-28e2 with cluster-18 (slice-28, slice-16 with cluster-13) |
-| Clock slew at the sinks, top | at most 60 ps (typical) | 50.41 ps, 0 of 9,142 sinks over, in sign-off (108.2 ps and 45 sinks over on slice-22); 113.0 ps, 89 of 9,030, on the frozen RTL | slice-28 (slice-16) |
-| Detailed route | no violation | partition 0 (2 h 57 min on 8 threads); top 0 (2 h 16 min on 12 threads); the top's repair stage left 883 router violations, all of non-default clock spacing, and sign-off's routing check passes | cluster-16, slice-28, slice-28e2 |
+| Setup and hold, top, extracted (every mode and corner) | not negative | +11.2 ps setup and +5.2 ps hold after two repair rounds, in sign-off's timing groups (`--only`); +10.3 ps and -11.0 ps after one round (slice-28e2); -34.4 ps and -4.8 ps before repair; +13.2 and +5.2 ps on the frozen RTL | slice-28e4 (slice-28e2, slice-28, slice-16) |
+| Flat timing, both levels (slow and fast, both modes) | not negative | +5.2 ps setup and +14.0 ps hold (func, slow), +194.1 and +6.1 ps (func, fast), shift +660.8/+33.4 ps (slow) and +775.2/+10.2 ps (fast), on sign-off's extracted parasitics of each corner; the core scan inputs' 19 endpoints are all deselected SI pins. After one round: +5.7 ps setup and -5.1 ps hold; before repair: -17.5 ps setup | slice-28e4 with cluster-18 (slice-28e2, slice-28) |
+| Clock slew at the sinks, top | at most 60 ps (typical) | passes in sign-off's clocks group after the repair rounds (its figure was not kept); 50.41 ps, 0 of 9,142 sinks over, before them (108.2 ps and 45 sinks over on slice-22); 113.0 ps, 89 of 9,030, on the frozen RTL | slice-28e4 (slice-28, slice-16) |
+| Detailed route | no violation | partition 0 (2 h 57 min on 8 threads); top 0 (2 h 16 min on 12 threads), and 0 after each repair round (23 min 49 s and 24 min 12 s of rerouting on 12 threads) | cluster-16, slice-28, slice-28e3 and slice-28e4 |
 | Die | from the plan | 209.68 x 385.83 um (203.63 x 370.71 um on the frozen RTL) | slice-19 (slice-11) |
-| Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (44,258 flops, 16 through the partitions) and the partition's 4 (2,195 flops each) on the current RTL, on the repaired top too | slice-28e2 and slice-28 routed with cluster-18's final database, 54 min each (slice-14 with cluster-13 on the frozen RTL) |
-| SLVT share | at most 35% | 14.31% (partition, final netlist), 18.18% (top's routed netlist, 6,816 of 37,492 cells); 10.31% and 28.7% on the frozen RTL | cluster-18, slice-28 routed (cluster-13, slice-06) |
+| Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (44,258 flops, 16 through the partitions) and the partition's 4 (2,195 flops each) on the current RTL, after one repair round too; not yet run after the second round | slice-28e2 and slice-28 routed with cluster-18's final database, 54 min each (slice-14 with cluster-13 on the frozen RTL) |
+| SLVT share | at most 35% | 14.31% (partition, final netlist), 18.11% (top after its repair rounds, 6,825 of 37,680 cells; 18.18% routed before them); 10.31% and 28.7% on the frozen RTL | cluster-18, slice-28e4 (slice-28, cluster-13, slice-06) |
 | Static IR drop | 1.0% partition, 2.0% top | 0.51% partition; 1.49% top under a 40 um bump array on the frozen RTL (sign-off, estimates on typical SRAM views) | cluster-16, slice-16 |
-| Idle power over full load | at most 15% | 8.97% on the routed netlists of the current RTL (slice-28 before its repair stage, with cluster-18); 8.42% on the routed netlists of the frozen RTL | slice-28 routed with cluster-18 (slice-16 with cluster-13) |
-| Sign-off | SIGNOFF PASS at each level | partition: `SIGNOFF PASS` (27 checks), again on its rebuild from the committed files (cluster-18). Top after its repair stage, with `--only` on the timing, routing, drc and lvs groups: all pass but slack (hold -11.0 ps); no whole run yet. Top before it: `SIGNOFF FAIL`, 26 groups passed (among them drc, lvs, ir, gatesim, mutants, coverage), slack and electrical open | cluster-17; slice-28e2; slice-28 routed |
+| Idle power over full load | at most 15% | 8.97% on the routed netlists of the current RTL (slice-28 before its repair, with cluster-18); not yet run after the repair rounds; 8.42% on the routed netlists of the frozen RTL | slice-28 routed with cluster-18 (slice-16 with cluster-13) |
+| Sign-off | SIGNOFF PASS at each level | partition: `SIGNOFF PASS` (27 checks), again on its rebuild from the committed files (cluster-18). Top after two repair rounds: `--only` on the timing groups and on crossings pass; no whole run finished (one stopped at crossings, mended since, and one ended with the machine). Top after one round: the routing, drc and lvs groups pass. Top before repair: `SIGNOFF FAIL`, 26 groups passed (among them drc, lvs, ir, gatesim, mutants, coverage), slack and electrical open | cluster-17; slice-28e4, slice-28e2, slice-28 routed |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
 something has a record.
@@ -92,21 +91,21 @@ utilization:
 
 ## Open items
 
-- The top misses hold by 11.0 ps at the slow corner (8.5 ps at typical and
-  fast) on 42 to 70 partition outputs into the spine, after its repair
-  stage (slice-28e2, sign-off timing groups only). Its reroute changed the
-  nets beside the partition clock net, whose extracted load fell from 51.8
-  to 45.0 fF, so the partitions are clocked 18 ps sooner; the stage's 5 ps
-  hold margin, judged on the parasitics before the reroute, cannot cover
-  that. Setup, slew, capacitance, clocks, routing, DRC and LVS pass there.
-- The repair stage's reroute touched 763 nets against the 332 it took off,
-  193 of them clock nets, and ended with 883 router violations of the
-  clock tree's non-default spacing. The stage now takes those rules off
-  before it routes; it has not been run with that change.
-- A whole `signoff run --record` of the repaired top has not been run.
-- Flat timing of the repaired top with cluster-18 misses hold by 5.1 ps at
-  the slow corner and 3.1 ps at the fast one (functional mode); setup
-  passes everywhere.
+- A whole `signoff run --record` of the repaired top (slice-28e4) has not
+  finished. Its timing groups and crossings pass run alone; the drc, lvs,
+  ir, power, mutants and remaining groups were last run whole on slice-28
+  before repair, and drc, lvs and routing on slice-28e2. The routed and
+  repaired top was lost with its machine and must be built again
+  (`make signoff`: about nine hours to both GDS on 8 and 12 threads, and
+  about three more for sign-off and the own checks).
+- Scan shift and idle power have not been run on the top after its second
+  repair round (slice-28e4); their last figures are of slice-28e2 and
+  slice-28.
+- The repair stage spends threshold swaps on the core scan inputs' paths,
+  which the flow's SDC times at the core clock with `scan_en` free, while
+  sign-off's functional mode drops their setup and shift mode gives them
+  10 ns: three swaps in the second round on the path into
+  `u_cluster2/scan_in[1]` that sign-off does not need.
 - The partition views carry the partition's on-chip variation since
   `runs/slice_16_ocv_views.rst`; slice-28 was routed on the views written
   before. A top built from synthesis on the new views has not been run.
@@ -123,7 +122,8 @@ utilization:
   +3.1 ps at the fast one, against +1.6 ps for the partition alone (frozen
   RTL).
 - Detailed routing is the long step at both levels (2 h 57 min for the
-  partition on 8 threads, 2 h 16 min for the top on 12).
+  partition on 8 threads, 2 h 16 min for the top on 12), so the whole
+  rebuild does not fit in one working day.
 - Both levels are larger than the plan: each match cell maps to about 128
   cells. The specification gives the outline and die as built.
 
@@ -154,10 +154,11 @@ Other targets:
 | `make slice-place` | top to placement on the partition's views |
 | `make slice-final` | top to routing, fill and GDS |
 | `make cluster-eco` | repair of the routed partition (threshold and size swaps on setup paths), then its final report and GDS |
-| `make slice-eco` | repair of the routed top (slew, capacitance, hold at both corners, setup swaps on all path groups, clock slew), then its final report and GDS |
+| `make slice-eco1`, `make slice-eco` | repair of the routed top in two rounds, the second on the first's extracted wires (slew, capacitance, hold at both corners, setup swaps on all path groups, clock slew), each ending in its final report and GDS; a round stopped by the router's DRT-1231 runs again up to three times |
+| `make slice-image`, `make slice-image-routed` | pictures of the placed top and of the repaired routed top |
 | `make cluster-grt`, `make slice-grt` | stop at global route, to judge congestion before detailed routing |
 | `make cluster-abstract` | the partition's LEF and its Liberty at each corner, one corner a session (three side by side), with the partition's derated input constraints as tables over the pin's edge and a check that the top's partition derates cover its outputs |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own checks (`scripts/signoff_all.sh`); several hours, not part of CI |
+| `make signoff` | both levels from a clean checkout to GDS, the partition on 8 threads and the top on 12 as in the recorded runs, then `signoff run` at each level and the project's own checks (`scripts/signoff_all.sh`); about twelve hours, not part of CI |
 | `python3 tests/gen_cases.py` | regenerate the bench's cases from the model |
 | `scripts/selftest.sh` | show every own check failing on its bad input |
 
