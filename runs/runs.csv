@@ -51,3 +51,4 @@ slice-28e,rem_slice,192,hierarchical,repair (stopped),,,81,,,5.0,,5.0,0,,slice-e
 slice-28e2,rem_slice,192,hierarchical,repair (routed),,,81,,,10.3,,-11.0,0,0,repair stage again on slice-28 with capacitance repair (1 buffer) and 2 port buffers; 37 hold buffers and 15 swaps as slice-28e; reroute ended after 64 iterations in 1 h 38 min with 883 router violations on non-default clock spacing (sign-off routing; DRC and LVS pass); sign-off timing groups only: setup +10.3 ps; electrical and clocks pass; hold -11.0 ps at SS on 42 partition outputs (partition clock 18 ps sooner after extraction)
 slice-28e3,rem_slice,192,hierarchical,repair round one (routed),,,81,,,11.2,0.0,-12.8,0,0,make slice-eco1 on slice-28 with the views carrying on-chip variation: the edits of slice-28e2 (1 capacitance buffer; 2 port buffers; 37 hold buffers; 14 threshold swaps and 1 upsizing); first attempt stopped on DRT-1231 and the stage ran again with those pins' nets rerouted: 0 violations after 23 min 49 s on 12 threads; sign-off timing groups only: hold -12.8 ps at SS on 43 partition outputs (partition clock net 51.76 to 44.97 fF after the port buffer moved net12701 off it)
 slice-28e4,rem_slice,192,hierarchical,repair round two (routed),,,81,,,11.2,0.0,5.2,0,0,make slice-eco on slice-28e3 and its extracted wires: 149 hold buffers (-12.8 to +5.1 ps on the flow's parasitics); 3 threshold swaps on the scan-input path into u_cluster2; 467 nets rerouted to 0 violations in 24 min 12 s on 12 threads; sign-off timing groups and crossings pass alone (setup +11.2 ps and hold +5.2 ps at every corner and mode); flat timing +5.2 ps setup and +6.1 ps hold; SLVT 18.11%; whole signoff run not finished (one stopped at crossings and one ended with the machine)
+cluster-19,rem_cluster,192,flat,repair (routed),45138,6172.2,53.99,7665.3,66.1,6.3,0.0,8.4,0,0,rebuilt from the committed files by make cluster-abstract NUM_CORES=8 on a new machine in 2 h 5 min (detailed route 1 h 41 min); every recorded stage figure as cluster-18 (3866 and 254 hold buffers; 16509 and 2094 violations after the first two detailed-route passes; 0 at the end; the same two threshold swaps; -0.7 to +6.3 ps; hold +8.4 ps); views at each corner written; signoff run not repeated
