@@ -162,3 +162,26 @@ exceptions, constrained, clocks and sdc. Its log was lost with the machine.
 The second whole run, and the scan shift and idle power checks beside it,
 ended when the machine was shut down, and the databases of slice-28 and its
 rounds went with it. No whole run of the repaired top has finished.
+
+The top from synthesis on the new views (slice-29)
+--------------------------------------------------
+
+On a new machine, the partition was built again from the committed files
+(cluster-19, every stage's figure as cluster-18) and the top taken from
+synthesis to global route on its views, which carry the partition's
+on-chip variation (``make slice-grt SLICE_CORES=12``, 41 minutes). From the
+flow's global-route log and metrics:
+
+.. code-block:: text
+
+   clock tree:    25 clock nets split; 5670 hold buffers (715 on slice-28)
+   global route:  1285 hold buffers (457 on slice-28); hold +14.0 ps
+                  setup -47.6 ps, 3 endpoints, worst u_cluster2/scan_in[1]
+                  overflow 0 on M1 to M7; 483,734 um of wire
+
+The views with on-chip variation give the partitions' outputs earlier
+minimum arrivals, so hold repair at the partition outputs takes about eight
+times the buffers. The setup misses are the core scan inputs, which the
+flow's SDC times at the core clock with ``scan_en`` free and sign-off does
+not (see the repair rounds above). Detailed routing was not started within
+the session, so this top has no routed figure.

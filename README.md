@@ -108,7 +108,10 @@ utilization:
   `u_cluster2/scan_in[1]` that sign-off does not need.
 - The partition views carry the partition's on-chip variation since
   `runs/slice_16_ocv_views.rst`; slice-28 was routed on the views written
-  before. A top built from synthesis on the new views has not been run.
+  before. A top from synthesis on the new views reached global route
+  (slice-29: no overflow, hold +14.0 ps with 5,670 and 1,285 hold buffers,
+  setup -47.6 ps only on core scan inputs that sign-off does not time at
+  the core clock); it has not been routed.
 - The top's mutants pass with four survivors that no test within the
   specification can catch (`runs/checks_02_mutant_survivors.rst`): one is
   proved equal to the original (`tests/proofs/hit_queue_mutant.sh`), one
