@@ -94,9 +94,9 @@ cluster-image:
 
 # Both levels from a clean checkout to GDS, then the sign-off command and the
 # project's own checks on them. It takes several hours and is not part of CI.
-# The thread counts are those of the recorded runs (the partition on 8, the
+# The thread counts are those of the recorded runs (the partition on 14, the
 # top on 12): the detailed router gives the same result only at the same count.
-SIGNOFF_CLUSTER_CORES ?= 8
+SIGNOFF_CLUSTER_CORES ?= 14
 SIGNOFF_SLICE_CORES   ?= 12
 .PHONY: signoff
 signoff:

@@ -53,3 +53,4 @@ slice-28e3,rem_slice,192,hierarchical,repair round one (routed),,,81,,,11.2,0.0,
 slice-28e4,rem_slice,192,hierarchical,repair round two (routed),,,81,,,11.2,0.0,5.2,0,0,make slice-eco on slice-28e3 and its extracted wires: 149 hold buffers (-12.8 to +5.1 ps on the flow's parasitics); 3 threshold swaps on the scan-input path into u_cluster2; 467 nets rerouted to 0 violations in 24 min 12 s on 12 threads; sign-off timing groups and crossings pass alone (setup +11.2 ps and hold +5.2 ps at every corner and mode); flat timing +5.2 ps setup and +6.1 ps hold; SLVT 18.11%; whole signoff run not finished (one stopped at crossings and one ended with the machine)
 cluster-19,rem_cluster,192,flat,repair (routed),45138,6172.2,53.99,7665.3,66.1,6.3,0.0,8.4,0,0,rebuilt from the committed files by make cluster-abstract NUM_CORES=8 on a new machine in 2 h 5 min (detailed route 1 h 41 min); every recorded stage figure as cluster-18 (3866 and 254 hold buffers; 16509 and 2094 violations after the first two detailed-route passes; 0 at the end; the same two threshold swaps; -0.7 to +6.3 ps; hold +8.4 ps); views at each corner written; signoff run not repeated
 slice-29,rem_slice,192,hierarchical,global route,44573,6444.4,81,62314,82,-47.6,-12393.0,14.0,0,,top from synthesis on the views with on-chip variation of cluster-19 (make slice-grt SLICE_CORES=12, 41 min to global route); 5670 hold buffers at the clock tree (715 on slice-28's older views) and 1285 at global route (457); 25 clock nets split after the tree; setup -47.6 ps only on 3 core scan inputs (u_cluster2/scan_in[1] worst) that the flow's SDC times at the core clock and sign-off does not; no overflow; not routed
+cluster-20,rem_cluster,192,flat,sign-off,45138,6172.2,53.99,7665.3,66.1,6.3,0.0,8.4,0,0,rebuilt from the committed files by make cluster-abstract NUM_CORES=14 on a new machine in 1 h 20 min (detailed route 52 min 49 s on 14 threads; 1 h 41 min on 8 for cluster-19); the same figures at every recorded stage as cluster-18 and cluster-19 (3866 and 254 hold buffers; 16509 and 2094 violations after the first two passes; 0 at the end; the same two threshold swaps; hold +8.4 ps); signoff run --record (-j 3 beside the top's build): SIGNOFF PASS with 27 passed in 54 min; runs/signoff.csv unchanged
