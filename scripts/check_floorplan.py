@@ -478,7 +478,8 @@ def top_scan_passthrough(check, block, targets):
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan check")
     parser.add_argument("placed", help="placed database, such as 3_place.odb")
-    parser.add_argument("--synth", help="synthesized database (default: 1_synth.odb beside the placed one)")
+    parser.add_argument("--synth", help="synthesized database (default: 1_synth.odb beside the placed one, "
+                        "or in the base variant's folder for a repair variant such as eco)")
     parser.add_argument("--config", help="flow config.mk (default: the level's, from the targets)")
     parser.add_argument("--targets", default=TARGETS)
     args = parser.parse_args()
@@ -506,7 +507,15 @@ def main():
     config_path = args.config or os.path.join(ROOT, targets["config"])
     config = read_config(config_path)
     check.say(f"read {config_path}: {len(config)} settings")
-    synth_path = args.synth or os.path.join(os.path.dirname(args.placed), "1_synth.odb")
+    synth_path = args.synth
+    if synth_path is None:
+        # A repair variant (eco) starts from the routed database and has no
+        # synthesized one of its own: that stays in the base variant's folder
+        placed_dir = os.path.dirname(os.path.abspath(args.placed))
+        synth_path = os.path.join(placed_dir, "1_synth.odb")
+        base_synth = os.path.join(os.path.dirname(placed_dir), "base", "1_synth.odb")
+        if not os.path.exists(synth_path) and os.path.exists(base_synth):
+            synth_path = base_synth
     if not os.path.exists(synth_path):
         raise FileNotFoundError(synth_path)
 
