@@ -27,16 +27,16 @@ rem_slice,bench_idle_start_ns,40788
 rem_slice,bench_last_column_entry_mbps,8000
 rem_slice,bench_report_latency_cycles,11
 rem_slice,bench_throughput_mbps,7998
-rem_slice,cell_area_um2,6181
+rem_slice,cell_area_um2,6280.48
 rem_slice,core_area_um2,75831
 rem_slice,die_area_um2,80901.6
-rem_slice,excepted_endpoints,364
-rem_slice,exceptions,14
-rem_slice,hold_slack_ns,-0.004766
+rem_slice,excepted_endpoints,383
+rem_slice,exceptions,15
+rem_slice,hold_slack_ns,0.005652
 rem_slice,max_delays_ns,1
 rem_slice,period_ns,1
-rem_slice,power_mw,146.617
-rem_slice,setup_slack_ns,-0.034435
+rem_slice,power_mw,146.543
+rem_slice,setup_slack_ns,0.008924
 rem_slice,synth_cells,28924
-rem_slice,timed_endpoints,39000
-rem_slice,wire_length_um,409261
+rem_slice,timed_endpoints,38981
+rem_slice,wire_length_um,410895
