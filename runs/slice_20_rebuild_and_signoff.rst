@@ -100,10 +100,8 @@ Sign-off's figures, from its report of this run:
    coverage lines 99.359 %, branches 99.038 %
    mutants all 93.333 % (28 of 30), control 90 % (18 of 20)
 
-The mutant survivors are the four listed in the README. A run with
-``--release`` was not made: it counts the design's own bench alone, which
-catches 80.0% of all mutants at the top against the specification's 85%,
-so the top would not pass it as it stands.
+The mutant survivors are the four listed in the README. The
+``--release`` runs below count the design's own bench alone.
 
 Own checks on the same databases
 --------------------------------
@@ -125,3 +123,30 @@ The floorplan check first stopped on the repaired databases, since it looked
 for ``1_synth.odb`` beside ``eco/6_final.odb``; it now takes it from the
 base variant's folder, as ``make signoff`` needs. The scan shift took 35 min
 and idle power 31 min, each beside the sign-off run.
+
+Release runs
+------------
+
+``signoff run --release`` was then run on both levels' same databases, each
+into a folder of its own (the partition on three threads, the top on eight):
+
+.. code-block:: text
+
+   rem_cluster:  PASS  mutants      2 of 2 items passed, 2437 s
+                 SIGNOFF PASS rem_cluster: 28 passed
+   rem_slice:    FAIL  mutants      1 of 2 items passed, 2321 s
+                   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+                 SIGNOFF FAIL rem_slice (not signed off): 29 passed; failed: mutants
+
+A release run counts the design's own bench alone. Of the six mutants of
+all logic that it leaves, two are the known survivors (the hit queue's
+bypass term, proved equal, and the APB reset synchronizer's first stage)
+and four lie in the suffix and other-hit pick of ``rem_match_group``
+(``rtl/cluster/rem_match_group.sv`` lines 274, 284, 286 and 348: which of
+several cells of one group that hit in the same cycle is reported, and the
+leave count of a suffix). The hit-order runs that sign-off adds as extra
+benches catch those four; the main bench does not order several hits
+inside one group. The control draw reached 70.0% (14 of 20), the limit
+itself, with three more survivors in the same pick logic (line 276). The
+main bench needs a test that puts several hits in one group in one cycle;
+it has not been written.

@@ -25,9 +25,9 @@ IR drop 1.47%, and clock slew 50.9 ps. The project's own checks pass on the
 same databases: flat timing across both levels (+4.0 ps setup, +5.7 ps
 hold), scan shift through all 20 chains, idle power at 8.88% of full load,
 SLVT 17.50%, the floorplan check and the four-state reset check.
-`signoff/pending` is empty. A run with `--release` has not been made and
-would not pass as things stand: it counts the top's own bench alone for
-mutants, which catches 80.0% against the 85% asked (see Open items).
+`signoff/pending` is empty. A `--release` run passes on the partition and fails on
+the top on mutants alone: it counts the top's own bench alone, which
+catches 80.0% against the 85% asked (see Open items).
 
 ![Routed rem_slice after its two repair rounds, supply grid hidden (run slice-30e)](doc/images/rem_slice_routed.png)
 
@@ -62,7 +62,7 @@ says so.
 | SLVT share | at most 35% | 14.31% (partition, final netlist), 17.50% (top after its repair rounds); 10.31% and 28.7% on the frozen RTL | cluster-20, slice-30e (cluster-13, slice-06) |
 | Static IR drop | 1.0% partition, 2.0% top | 0.51% partition; 1.47% (VDD) and 1.41% (VSS) top under a 40 um bump array (sign-off, estimates on typical SRAM views) | cluster-20, slice-30e |
 | Idle power over full load | at most 15% | 8.88% on the final netlists (standard cells 5.27 mW idle against 59.36 mW at full load) | slice-30e with cluster-20 |
-| Sign-off | SIGNOFF PASS at each level | partition `SIGNOFF PASS` (27 passed); top `SIGNOFF PASS` (29 passed), both with `--record` and both built by `make signoff`'s targets from the committed files; no `--release` run | cluster-20, slice-30e |
+| Sign-off | SIGNOFF PASS at each level | partition `SIGNOFF PASS` (27 passed); top `SIGNOFF PASS` (29 passed), both with `--record` and both built by `make signoff`'s targets from the committed files; with `--release` the partition passes and the top fails on mutants (80.0% by its own bench) | cluster-20, slice-30e |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
 something has a record.
@@ -83,11 +83,15 @@ utilization:
 
 ## Open items
 
-- A `signoff run --release` of the top would fail on mutants as things
-  stand: the top's own bench catches 80.0% of all mutants (24 of 30) and
-  70.0% of control mutants, where the specification asks 85% and 70%; the
-  extra runs that sign-off adds bring them to 93.3% and 90% (slice-30e). No
-  release run has been made at either level.
+- `signoff run --release` passes on the partition (28 passed) and fails on
+  the top on mutants alone: the top's own bench catches 80.0% of all
+  mutants (24 of 30) against the 85% asked, and 70.0% of control mutants,
+  the limit itself (slice-30e). Four of the six that it misses, and three
+  control ones, lie in the suffix and other-hit pick of `rem_match_group`
+  (which of several cells of one group that hit in one cycle is reported);
+  the hit-order runs that sign-off adds catch them, but the main bench has
+  no test with several hits in one group in one cycle
+  (`runs/slice_20_rebuild_and_signoff.rst`). That test is not yet written.
 - The top's mutants pass with four survivors that no test within the
   specification can catch (`runs/checks_02_mutant_survivors.rst`): one is
   proved equal to the original (`tests/proofs/hit_queue_mutant.sh`), one
