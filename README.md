@@ -147,7 +147,7 @@ Other targets:
 | `make slice-image`, `make slice-image-routed` | pictures of the placed top and of the repaired routed top |
 | `make cluster-grt`, `make slice-grt` | stop at global route, to judge congestion before detailed routing |
 | `make cluster-abstract` | the partition's LEF and its Liberty at each corner, one corner a session (three side by side), with the partition's derated input constraints as tables over the pin's edge and a check that the top's partition derates cover its outputs |
-| `make signoff` | both levels from a clean checkout to GDS, the partition on 14 threads and the top on 12 as in the recorded runs, then `signoff run` at each level and the project's own checks (`scripts/signoff_all.sh`, one after another); the builds took 1 h 20 min and 1 h 49 min in cluster-20 and slice-30, and the sign-off runs and own checks about 1 h 40 min side by side there, so about six hours in sequence; not part of CI |
+| `make signoff` | both levels from a clean checkout to GDS, the partition on 14 threads and the top on 12 as in the recorded runs, then `signoff run` at each level and the project's own checks (`scripts/signoff_all.sh`, in three lanes side by side: the sign-off runs followed by idle power and flat timing, the checks that read only the flow's databases, and the fault runs); the builds took 1 h 20 min and 1 h 49 min in cluster-20 and slice-30; not part of CI |
 | `python3 tests/gen_cases.py` | regenerate the bench's cases from the model |
 | `scripts/selftest.sh` | show every own check failing on its bad input |
 
