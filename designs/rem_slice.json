@@ -75,6 +75,7 @@
       "+test=gaps",
       "+test=counters",
       "+test=drops",
+      "+test=group_hits",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=config",

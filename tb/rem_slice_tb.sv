@@ -1342,6 +1342,7 @@ module rem_slice_tb;
       "offset_wrap": build_offset_wrap();
       "long_hold": build_long_hold();
       "hit_order": build_hit_order();
+      "group_hits": build_group_hits();
       "backlog": build_backlog();
       "throughput": build_throughput();
       default: fail($sformatf("unknown test %s", test_name));

@@ -762,6 +762,83 @@
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Several end cells of one group on one byte, swept over the cell positions
+
+  function automatic void add_byte_rule(int cluster, int index, int character, bit is_class, int code,
+                                        int counter = 0, bit hold = 0);
+    do_write(cell_addr(cluster, index), cell_word(character, is_class, QUANT_ONE, 1, 1, 1, code == ACTION_SUFFIX,
+                                                  hold));
+    do_write(action_addr(cluster, index % 256), action_word(code, counter, 16'h1000 + 16'h100 * cluster + index));
+  endfunction
+
+  // One group of one-byte rules from a layout of eight characters. A digit k is a class-k cell with
+  // base_code, a lower-case letter reports, a capital letter is a suffix end of its lower-case byte, and
+  // a dot leaves the cell unused. Prefix and suffix ends read one counter entry.
+  function automatic void add_group(int cluster, int group, string layout, int base_code = ACTION_REPORT,
+                                    int counter = 0);
+    for (int j = 0; j < 8; j++) begin
+      byte character;
+      character = layout[j];
+      if (character >= "0" && character <= "9")
+        add_byte_rule(cluster, 8 * group + j, character - "0", 1, base_code, counter);
+      else if (character >= "A" && character <= "Z")
+        add_byte_rule(cluster, 8 * group + j, character + 8'h20, 0, ACTION_SUFFIX, counter);
+      else if (character != ".")
+        add_byte_rule(cluster, 8 * group + j, character, 0, ACTION_REPORT);
+    end
+  endfunction
+
+  function automatic void build_group_hits();
+    string sweep_a = "abcdefg";
+    string sweep_b = "hijklmn";
+
+    // Put the letters of each sweep in their own class in every cluster that holds class cells
+    do_note("group_hits: loading classes and groups");
+    for (int c = 0; c < 3; c++) begin
+      for (int k = 0; k < 7; k++) begin
+        do_write(class_addr(c, sweep_a[k]), 32'h1);
+        do_write(class_addr(c, sweep_b[k]), 32'h2);
+      end
+    end
+
+    // Sweep suffix ends against a class-cell prefix end of their entry. Bounds of exactly 1 fit only the
+    // prefix of the byte before, so a suffix request that trails the prefix of its own byte loses its report.
+    add_group(0, 8, "0ABCDEFA", ACTION_PREFIX, 9'h020);
+    add_group(2, 6, "ABCD0EFG", ACTION_PREFIX, 9'h120);
+    do_write(bounds_addr(0, 8'h20), bounds_word(1, 1));
+    do_write(bounds_addr(2, 8'h20), bounds_word(1, 1));
+
+    // Sweep report ends as the second of a pair and the third or fourth of a set
+    add_group(0, 21, "1hijklmn");
+    add_group(1, 12, "a0bcdefg");
+    add_group(1, 13, "1hijklmn");
+    add_group(2, 17, "11hijkll");
+
+    // Hold a prefix in group 2 for its suffix in group 3, with a report end below the suffix
+    add_byte_rule(2, 23, "n", 0, ACTION_PREFIX, 9'h130, 1);
+    add_group(2, 3, "n.N.....", ACTION_REPORT, 9'h130);
+    do_write(bounds_addr(2, 8'h30), bounds_word(1, 1));
+
+    // Send each letter alone, so its hits leave before the next byte arrives
+    do_note("group_hits: one letter at a time");
+    send_text({"gbcdefag", sweep_b}, 16'h0F01, MODE_SINGLE, 8);
+    do_drain(2000, "one letter at a time");
+
+    // Send the letters back to back, at most 16 kept hits a cluster so that the hit queue never fills
+    do_note("group_hits: letters back to back");
+    send_text("nmlkjih", 16'h0F02, MODE_FULL, 0, 0);
+    send_text("gfedcbag", 16'h0F02, MODE_FULL, 60, 1);
+    do_drain(2000, "letters back to back");
+
+    // Send three n. The suffix at offset 2 fits only the prefix at 1, and only if it reaches the bank
+    // ahead of the prefix of its own byte.
+    do_note("group_hits: held prefix and suffix on one byte");
+    send_text("nnn", 16'h0F03, MODE_SINGLE, 8);
+    do_drain(2000, "held prefix and suffix on one byte");
+    do_check_counters("group_hits");
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Counter and report traffic in every cluster under a slow report port
 
   function automatic void build_backlog();
