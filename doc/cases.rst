@@ -204,6 +204,8 @@ checker (``tb/rem_hit_check.sv``) bound to the spine's crossbar.
      - The ``counters`` and ``placement`` cases, then back-to-back requests to one entry, clears, a pair across clusters and bank results under back-pressure.
    * - ``drops``
      - The ``hit_ready`` and ``hit_fields`` cases, then two and three hits of a byte and the NOP sled against the last group, with reports plus counted drops equal to the hits.
+   * - ``group_hits``
+     - Two, three and four end cells of one group on one byte. In groups 8 and 21 of cluster 0, 12 and 13 of cluster 1 and 6 and 17 of cluster 2, class cells match every letter of a sweep and each other cell matches one letter, so every position is reported as the second of a pair, dropped as the third or fourth of a set, or reported as a suffix end ahead of a lower prefix end of its byte. A prefix held from group 2 of cluster 2 meets its suffix in group 3 on one byte. The letters go once with idle cycles between them and once back to back, and ``THIRD_HIT_DROPS`` of each cluster is checked at the end.
    * - ``core_reset``, ``apb_reset``
      - Each reset alone, idle, in mid-traffic and during an access, and an access or beat in the first cycle after it.
    * - ``config``

@@ -134,4 +134,22 @@ together.
 At a load near 1.5 the eleven runs took 29.9 s. The bench passes at every
 load, and ``hit_order`` stays in the extra bench. The partition's bench
 (``signoff run signoff/rem_cluster.toml --only bench``) passes 13 of 13
-items with the changed testbench. No release run was made.
+items with the changed testbench.
+
+Release run
+-----------
+
+``signoff run signoff/rem_slice.toml --release -j 3`` on slice-30e's
+database, with the testbench of this record, passed in 1 h 42 min beside
+a layout run:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 2260 s
+   PASS  mutants      2 of 2 items passed, 6105 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS rem_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its mutant check counts the main bench alone: 93.3% of all mutants (28 of
+30) and 85.0% of control ones (17 of 20), the same draw and the same
+misses as above. Every recorded figure matched ``runs/signoff.csv``.

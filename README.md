@@ -25,9 +25,11 @@ IR drop 1.47%, and clock slew 50.9 ps. The project's own checks pass on the
 same databases: flat timing across both levels (+4.0 ps setup, +5.7 ps
 hold), scan shift through all 20 chains, idle power at 8.88% of full load,
 SLVT 17.50%, the floorplan check and the four-state reset check.
-`signoff/pending` is empty. A `--release` run passes on the partition and fails on
-the top on mutants alone: it counts the top's own bench alone, which
-catches 80.0% against the 85% asked (see Open items).
+`signoff/pending` is empty. A `--release` run passes at both levels: on
+the partition (28 passed, cluster-20) and on the top (30 passed, slice-30e),
+where the main bench's run `group_hits` brings the mutant score of the
+top's own bench to 93.3% of all mutants and 85.0% of control ones
+(`runs/checks_03_group_hits.rst`).
 
 ![Routed rem_slice after its two repair rounds, supply grid hidden (run slice-30e)](doc/images/rem_slice_routed.png)
 
@@ -62,7 +64,7 @@ says so.
 | SLVT share | at most 35% | 14.31% (partition, final netlist), 17.50% (top after its repair rounds); 10.31% and 28.7% on the frozen RTL | cluster-20, slice-30e (cluster-13, slice-06) |
 | Static IR drop | 1.0% partition, 2.0% top | 0.51% partition; 1.47% (VDD) and 1.41% (VSS) top under a 40 um bump array (sign-off, estimates on typical SRAM views) | cluster-20, slice-30e |
 | Idle power over full load | at most 15% | 8.88% on the final netlists (standard cells 5.27 mW idle against 59.36 mW at full load) | slice-30e with cluster-20 |
-| Sign-off | SIGNOFF PASS at each level | partition `SIGNOFF PASS` (27 passed); top `SIGNOFF PASS` (29 passed), both with `--record` and both built by `make signoff`'s targets from the committed files; with `--release` the partition passes and the top fails on mutants (80.0% by its own bench) | cluster-20, slice-30e |
+| Sign-off | SIGNOFF PASS at each level | partition `SIGNOFF PASS` (27 passed); top `SIGNOFF PASS` (29 passed), both with `--record` and both built by `make signoff`'s targets from the committed files; with `--release` both pass (28 and 30 passed; the top's own bench catches 93.3% of all mutants and 85.0% of control ones) | cluster-20, slice-30e |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
 something has a record.
@@ -83,15 +85,6 @@ utilization:
 
 ## Open items
 
-- `signoff run --release` passes on the partition (28 passed) and fails on
-  the top on mutants alone: the top's own bench catches 80.0% of all
-  mutants (24 of 30) against the 85% asked, and 70.0% of control mutants,
-  the limit itself (slice-30e). Four of the six that it misses, and three
-  control ones, lie in the suffix and other-hit pick of `rem_match_group`
-  (which of several cells of one group that hit in one cycle is reported);
-  the hit-order runs that sign-off adds catch them, but the main bench has
-  no test with several hits in one group in one cycle
-  (`runs/slice_20_rebuild_and_signoff.rst`). That test is not yet written.
 - The top's mutants pass with four survivors that no test within the
   specification can catch (`runs/checks_02_mutant_survivors.rst`): one is
   proved equal to the original (`tests/proofs/hit_queue_mutant.sh`), one
@@ -107,7 +100,16 @@ utilization:
 - The top's clock tree takes 5,670 hold buffers and global route 1,285 more
   on the partition views with on-chip variation (715 and 457 on the older
   views); the area they take (about 6,445 um² of standard cells in all)
-  routed without overflow, and the cause was not analysed further.
+  routed without overflow. In slice-30e the final database holds 4,367 of
+  them in 2,848 chains. 1,709 chains end on a scan input fed straight from
+  its neighbour's `QN`, about 450 start at partition outputs (`cfg_rdata`,
+  `hit_*`) and 80 at the stream's data inputs. One scan path read at the
+  fast corner in shift mode (`hiwater_register[2]` to `cfg_rvalid_register[2]`)
+  shows the cause there: after 40.4 ps of reconvergence credit the two
+  flops still sit on leaves 29 and 70 ps deep, and the derates on the
+  divergent part of the tree, the 8 ps hold uncertainty and the flow's
+  15 ps hold margin leave a 38 ps clock-to-output short. No other path was
+  read, and the leaves' delays were not balanced.
 - Global placement of the top diverged once (GPL-0305, slice-24) and met a
   divergence that it reverted in each later trial (overflow 0.150 at the
   kept snapshot); its cause is not found.
