@@ -57,3 +57,5 @@ cluster-20,rem_cluster,192,flat,sign-off,45138,6172.2,53.99,7665.3,66.1,6.3,0.0,
 slice-30,rem_slice,192,hierarchical,detailed route,44573,6444.4,81,62314,82,-32.5,-43.4,5.3,0,0,make slice-eco SLICE_CORES=12 on the views of cluster-20 (the same as cluster-19's): synthesis to global route as slice-29 (5670 and 1285 hold buffers; no overflow) in 25 min; detailed route 55 min 10 s on 12 threads to 0 violations (14708 after the first pass); flow's final report: setup -32.5 ps only on core scan inputs that sign-off does not time at the core clock; hold +5.3 ps
 slice-30e1,rem_slice,192,hierarchical,repair round one (routed),44574,6445.1,81,62315,82,-11.3,-11.3,5.4,0,0,slice-eco1: no slew or capacitance miss; 0 hold buffers (worst +6.9 ps on the flow's parasitics); 1 clock buffer; 3 buffers upsized on the path into u_cluster2/scan_in[1] (-32.5 to -15.6 ps in the flow's timing); 31 nets rerouted to 0 violations in 9 min 16 s
 slice-30e,rem_slice,192,hierarchical,sign-off,44574,6445.4,81,62315,82,8.9,0.0,5.7,0,0,slice-eco on slice-30e1: 0 hold buffers; 3 buffers upsized on the path into u_cluster0/scan_in[2] and one swap to LVT on scan_out[3]; 15 nets rerouted to 0 violations in 8 min 43 s; whole top in 1 h 49 min; signoff run --record (-j 11): SIGNOFF PASS with 29 passed in 32 min (setup +8.9 ps and hold +5.7 ps at every corner and mode; IR drop 1.47% VDD and 1.41% VSS; clock slew 50.9 ps; drc and lvs pass); flat timing +4.0 ps setup and +5.7 ps hold; scan shift through all 20 chains; idle power 8.88% of full load; SLVT 17.50%
+cluster-21,rem_cluster,192,flat,sign-off,45138,6172.2,53.99,7665.3,66.1,6.3,0.0,8.4,0,0,make signoff in a clean clone of 9200e58 (partition step 1 h 25 min; detailed route 1 h 3 min on 14 threads beside other jobs); views byte for byte those of cluster-20; signoff run (-j 8): SIGNOFF PASS with 28 passed in 24 min and its 21 recorded figures equal
+slice-31,rem_slice,192,hierarchical,sign-off,44574,6445.4,81,62315,82,8.9,0.0,5.7,0,0,make signoff in the same clone (top step 1 h 56 min; detailed route 57 min on 12 threads); routing report, both repair rounds' logs and final netlist equal to slice-30e; signoff run (-j 8): SIGNOFF PASS with 30 passed in 43 min and its 24 recorded figures equal; own checks and fault runs pass (signoff_all 0 of 11 not passed); whole make signoff 5 h 28 min with exit 0

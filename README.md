@@ -12,9 +12,12 @@ port, and the rules are written over APB3.
 ![Placed rem_slice: four partitions around the spine and its eight SRAMs](doc/images/rem_slice_placed.png)
 
 Both levels are signed off: `signoff run --record` gives `SIGNOFF PASS` on
-the partition (27 passed, cluster-20) and on the top (29 passed, slice-30e),
-each on a database that `make signoff`'s targets built from the committed
-files on one machine (`runs/slice_20_rebuild_and_signoff.rst`). The
+the partition (27 passed, cluster-20) and on the top (29 passed, slice-30e)
+(`runs/slice_20_rebuild_and_signoff.rst`). `make signoff` then rebuilt both
+levels in a clean clone as one command, with the same layouts, and ended
+with exit 0 after 5 h 28 min: both sign-off runs pass (28 and 30 passed) and
+so do all the project's own checks and fault runs (cluster-21, slice-31,
+`runs/slice_21_make_signoff.rst`). The
 partition routed with no violation in 53 minutes on 14 threads and was
 repaired by two threshold swaps on its routed database. The top, built on
 the partition's views with their on-chip variation, routed with no violation
@@ -62,9 +65,9 @@ says so.
 | Die | from the plan | 209.68 x 385.83 um (203.63 x 370.71 um on the frozen RTL) | slice-19 (slice-11) |
 | Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (44,258 flops, 16 through the partitions) and the partition's 4 (2,195 flops each), 35 min | slice-30e with cluster-20 |
 | SLVT share | at most 35% | 14.31% (partition, final netlist), 17.50% (top after its repair rounds); 10.31% and 28.7% on the frozen RTL | cluster-20, slice-30e (cluster-13, slice-06) |
-| Static IR drop | 1.0% partition, 2.0% top | 0.51% partition; 1.47% (VDD) and 1.41% (VSS) top under a 40 um bump array (sign-off, estimates on typical SRAM views) | cluster-20, slice-30e |
+| Static IR drop | 1.0% partition, 2.0% top | 0.51% partition; 1.47% (VDD) and 1.41% (VSS) top under a 40 um bump array (sign-off, estimates on typical SRAM views) | cluster-20, slice-30e, cluster-21, slice-31 |
 | Idle power over full load | at most 15% | 8.88% on the final netlists (standard cells 5.27 mW idle against 59.36 mW at full load) | slice-30e with cluster-20 |
-| Sign-off | SIGNOFF PASS at each level | partition `SIGNOFF PASS` (27 passed); top `SIGNOFF PASS` (29 passed), both with `--record` and both built by `make signoff`'s targets from the committed files; with `--release` both pass (28 and 30 passed; the top's own bench catches 93.3% of all mutants and 85.0% of control ones) | cluster-20, slice-30e |
+| Sign-off | SIGNOFF PASS at each level | partition `SIGNOFF PASS` (27 passed); top `SIGNOFF PASS` (29 passed), both with `--record`; `make signoff` as one command in a clean clone gives the same layouts and passes both (28 and 30 passed); with `--release` both pass (28 and 30 passed; the top's own bench catches 93.3% of all mutants and 85.0% of control ones) | cluster-20, slice-30e |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
 something has a record.
@@ -149,7 +152,7 @@ Other targets:
 | `make slice-image`, `make slice-image-routed` | pictures of the placed top and of the repaired routed top |
 | `make cluster-grt`, `make slice-grt` | stop at global route, to judge congestion before detailed routing |
 | `make cluster-abstract` | the partition's LEF and its Liberty at each corner, one corner a session (three side by side), with the partition's derated input constraints as tables over the pin's edge and a check that the top's partition derates cover its outputs |
-| `make signoff` | both levels from a clean checkout to GDS, the partition on 14 threads and the top on 12 as in the recorded runs, then `signoff run` at each level and the project's own checks (`scripts/signoff_all.sh`, in three lanes side by side: the sign-off runs followed by idle power and flat timing, the checks that read only the flow's databases, and the fault runs); the builds took 1 h 20 min and 1 h 49 min in cluster-20 and slice-30; not part of CI |
+| `make signoff` | both levels from a clean checkout to GDS, the partition on 14 threads and the top on 12 as in the recorded runs, then `signoff run` at each level and the project's own checks (`scripts/signoff_all.sh`, in three lanes side by side: the sign-off runs followed by idle power and flat timing, the checks that read only the flow's databases, and the fault runs); it took 5 h 28 min as one command in cluster-21 and slice-31 (builds 1 h 25 min and 1 h 56 min, checks 2 h 7 min, set by the idle power fault run); not part of CI |
 | `python3 tests/gen_cases.py` | regenerate the bench's cases from the model |
 | `scripts/selftest.sh` | show every own check failing on its bad input |
 
