@@ -109,3 +109,9 @@ signoff:
 .PHONY: ci
 ci:
 	bash .ci/checks.sh
+
+# Kit update ECO at both levels
+-include flow/update.mk
+
+# Hand-off views
+-include flow/handoff.mk

@@ -31,3 +31,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Partition outline at RTL freeze: 73.008 um x 182.520 um, 2.5:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13326

@@ -68,3 +68,8 @@ min = 7920
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 12
+
+# Die at RTL freeze: 209.682 um x 385.830 um, four partitions, two 12 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 80902
