@@ -53,7 +53,7 @@ says so.
 | Line and branch coverage | at least 90% | top 99.4% and 99.0% with all runs (99.4% and 98.7% by its own bench alone); partition 98.4% and 96.7% | slice-30e, cluster-20 |
 | Mutants caught | 85% of all, 70% of control | top 93.3% and 90% with all runs (80.0% and 70.0% by its own bench alone, which a `--release` run counts); partition 100% and 100% (96.7% and 90.0% by its own bench alone) | slice-30e, cluster-20 |
 | Partition size | about 26,000 cells | 45,138 cells at `CELLS_PER_CLUSTER` = 192 (40,570 before the suffix and hold flags) | cluster-14 (cluster-05) |
-| Top's own size | about 15,000 cells (sign-off ceiling 30,000) | 26,521 cells | slice-11 |
+| Top's own size | about 15,000 cells (30,000 in the locked limits) | 28,924 synthesized cells; 26,919 without buffers and ties, which sign-off's size check counts (at most 45,000) | slice-30e |
 | Partition utilization at floorplan | 54%, 2.5:1 | 53.99%, 73.01 x 182.52 um | cluster-14 |
 | Placed setup WNS, partition (slow, scan, OCV) | no worse than -50 ps | +126.3 ps; -5.9 ps at global route | cluster-14, cluster-15 |
 | Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps on the frozen RTL; on the current RTL -47.1 ps at clock tree on placement estimates, and +0.15 ps at global route on its parasitics with the routed partition's views (+2.7 ps on slice-22) | slice-06; slice-19, slice-28 |
@@ -102,17 +102,10 @@ utilization:
   `u_cluster0/scan_in[2]`, which sign-off does not need.
 - The top's clock tree takes 5,670 hold buffers and global route 1,285 more
   on the partition views with on-chip variation (715 and 457 on the older
-  views); the area they take (about 6,445 um² of standard cells in all)
-  routed without overflow. In slice-30e the final database holds 4,367 of
-  them in 2,848 chains. 1,709 chains end on a scan input fed straight from
-  its neighbour's `QN`, about 450 start at partition outputs (`cfg_rdata`,
-  `hit_*`) and 80 at the stream's data inputs. One scan path read at the
-  fast corner in shift mode (`hiwater_register[2]` to `cfg_rvalid_register[2]`)
-  shows the cause there: after 40.4 ps of reconvergence credit the two
-  flops still sit on leaves 29 and 70 ps deep, and the derates on the
-  divergent part of the tree, the 8 ps hold uncertainty and the flow's
-  15 ps hold margin leave a 38 ps clock-to-output short. No other path was
-  read, and the leaves' delays were not balanced.
+  views), and the repair rounds add none. The final database of slice-30e
+  holds all 6,955 of them (`BUFx2_ASAP7_75t_R`, 507.0 um²) in 4,162
+  chains, which is 8.1% of the top's own cell area of 6,280.5 um² in
+  sign-off's placement figures. They routed without overflow.
 - Global placement of the top diverged once (GPL-0305, slice-24) and met a
   divergence that it reverted in each later trial (overflow 0.150 at the
   kept snapshot); its cause is not found.
@@ -165,5 +158,5 @@ Other targets:
 | `constraints/`, `flow/` | SDC by mode, ORFS configurations, floorplan, grid, scan and stage hooks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, SLVT share, idle power, flat timing) |
-| `doc/` | specification, interface, integration notes and design review |
+| `doc/` | specification, interface, integration notes (which list the hand-off views) and design review |
 | `runs/` | table of runs and the records of those that decided something |
