@@ -475,6 +475,84 @@ def top_scan_passthrough(check, block, targets):
                  f"{len(broken)} partition chains do not reach their ports, first {broken[0] if broken else 'no partition'}")
 
 
+def pin_shapes(block):
+    """Every block pin with its placement and shapes, power pins included."""
+    pins = {}
+    for bterm in block.getBTerms():
+        shapes = []
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer()
+                shapes.append((layer.getName() if layer else "-", box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            shapes.append(("status", bpin.getPlacementStatus()))
+        pins[bterm.getName()] = sorted(shapes, key=str)
+    return pins
+
+
+def report_differences(check, kind, differences):
+    """Fail once for each difference, the first 20 printed in full."""
+    for text in differences[:20]:
+        check.fail(f"{kind} differs from the frozen database: {text}")
+    if len(differences) > 20:
+        check.fail(f"{len(differences) - 20} more {kind} differences from the frozen database")
+    if not differences:
+        check.say(f"ok   {kind} equal to the frozen database")
+
+
+def frozen_comparison(check, block, frozen_path, dbu):
+    frozen_db = odb.dbDatabase.create()
+    odb.read_db(frozen_db, frozen_path)
+    frozen = frozen_db.getChip().getBlock()
+    check.say(f"read frozen {frozen_path}: {frozen.getName()}, {len(frozen.getInsts())} instances")
+    if frozen_db.getTech().getDbUnitsPerMicron() != dbu:
+        check.fail(f"the frozen database has {frozen_db.getTech().getDbUnitsPerMicron()} units per um, this one {dbu}")
+        return
+    if frozen.getName() != block.getName():
+        check.fail(f"the frozen database is of {frozen.getName()}, this one of {block.getName()}")
+        return
+
+    # Die and core outline
+    outline = []
+    for name, mine, theirs in (("die", block.getDieArea(), frozen.getDieArea()),
+                               ("core", block.getCoreArea(), frozen.getCoreArea())):
+        if (mine.xMin(), mine.yMin(), mine.xMax(), mine.yMax()) != \
+                (theirs.xMin(), theirs.yMin(), theirs.xMax(), theirs.yMax()):
+            outline.append(f"{name} {fmt_box(mine, dbu)}, frozen {fmt_box(theirs, dbu)}")
+    report_differences(check, "outline", outline)
+
+    # Macro placement and orientation, partitions included
+    def macros_of(source):
+        return {inst.getName(): (inst.getMaster().getName(), inst.getOrient(), inst.getLocation(),
+                                 inst.getPlacementStatus())
+                for inst in source.getInsts() if inst.getMaster().isBlock()}
+
+    mine, theirs = macros_of(block), macros_of(frozen)
+    macros = [f"{name} missing" for name in sorted(set(theirs) - set(mine))]
+    macros += [f"{name} added" for name in sorted(set(mine) - set(theirs))]
+    for name in sorted(set(mine) & set(theirs)):
+        (master, orient, (x, y), status), (frozen_master, frozen_orient, (fx, fy), frozen_status) = mine[name], theirs[name]
+        if (master, orient, x, y) != (frozen_master, frozen_orient, fx, fy):
+            macros.append(f"{name} {master} {orient} at ({x / dbu:.3f}, {y / dbu:.3f}), "
+                          f"frozen {frozen_master} {frozen_orient} at ({fx / dbu:.3f}, {fy / dbu:.3f})")
+        elif status != frozen_status:
+            macros.append(f"{name} is {status}, frozen {frozen_status}")
+    check.say(f"{len(mine)} macros here, {len(theirs)} in the frozen database")
+    report_differences(check, "macro", macros)
+
+    # Pins, by name, layer and shape
+    mine, theirs = pin_shapes(block), pin_shapes(frozen)
+    pins = [f"{name} missing" for name in sorted(set(theirs) - set(mine))]
+    pins += [f"{name} added" for name in sorted(set(mine) - set(theirs))]
+    for name in sorted(set(mine) & set(theirs)):
+        if mine[name] != theirs[name]:
+            index = next((i for i, (a, b) in enumerate(zip(mine[name], theirs[name])) if a != b),
+                         min(len(mine[name]), len(theirs[name])))
+            pins.append(f"{name} shape {index} is {mine[name][index:index + 1] or 'absent'}, "
+                        f"frozen {theirs[name][index:index + 1] or 'absent'}")
+    check.say(f"{len(mine)} pins here, {len(theirs)} in the frozen database")
+    report_differences(check, "pin", pins)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan check")
     parser.add_argument("placed", help="placed database, such as 3_place.odb")
@@ -482,8 +560,15 @@ def main():
                         "or in the base variant's folder for a repair variant such as eco)")
     parser.add_argument("--config", help="flow config.mk (default: the level's, from the targets)")
     parser.add_argument("--targets", default=TARGETS)
+    parser.add_argument("--set", default=os.environ.get("CHECK_SET") or "frozen",
+                        help="database set, frozen or update (default: CHECK_SET, else frozen); "
+                        "an update database must keep the frozen one's floorplan")
+    parser.add_argument("--frozen", help="frozen database to compare an update database with "
+                        "(default: the level's eco/6_final.odb)")
     args = parser.parse_args()
     check = Check()
+    if args.set not in ("frozen", "update"):
+        raise ValueError(f"the database set is {args.set}, not frozen or update")
 
     with open(args.targets, "rb") as table:
         all_targets = tomllib.load(table)
@@ -532,6 +617,15 @@ def main():
     scan_checks(check, block, config, targets)
     if level == "rem_slice":
         top_scan_passthrough(check, block, targets)
+
+    # Hold the kit update to the frozen floorplan
+    if args.set == "update" or args.frozen:
+        frozen_path = args.frozen or os.path.join(ROOT, "build", level, "results", "asap7", level, "eco", "6_final.odb")
+        if not os.path.exists(frozen_path):
+            raise FileNotFoundError(frozen_path)
+        frozen_comparison(check, block, frozen_path, dbu)
+    else:
+        check.say("not compared: a frozen database (the set is frozen)")
 
     # Routed wires above the top layer are left to the sign-off routing check
     check.say("not read: routed wires (the sign-off routing check holds them to the top layer)")

@@ -67,15 +67,18 @@ def run(command, log, cwd=ROOT):
         raise RuntimeError(f"{command[0]} failed with status {status}, see {log}")
 
 
-def level_file(level, signoff_path, flow_name):
+def level_file(check_set, level, signoff_path, flow_name):
     """The sign-off run's own file where it exists, else the flow's final one, repaired if it was."""
-    from_signoff = os.path.join(ROOT, "build", "signoff", level, signoff_path)
+    # The update set never falls back to a frozen variant, so a missing file stops the check.
+    run, variants = (f"{level}_update", ["update"]) if check_set == "update" else (level, ["eco", "base"])
+    from_signoff = os.path.join(ROOT, "build", "signoff", run, signoff_path)
     if os.path.exists(from_signoff):
         return from_signoff
     results = os.path.join(ROOT, "build", level, "results", "asap7", level)
-    if os.path.exists(os.path.join(results, "eco", flow_name)):
-        return os.path.join(results, "eco", flow_name)
-    return os.path.join(results, "base", flow_name)
+    for variant in variants:
+        if os.path.exists(os.path.join(results, variant, flow_name)):
+            return os.path.join(results, variant, flow_name)
+    return os.path.join(results, variants[-1], flow_name)
 
 
 def cell_models(work):
@@ -204,15 +207,31 @@ def power_of(work, window, top_netlist, top_spef, partition_netlist, partition_s
 
 def main():
     parser = argparse.ArgumentParser(description="Idle over full-load standard-cell power of the final netlists")
-    parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "idle_power"))
+    parser.add_argument("--set", choices=("frozen", "update"), default=os.environ.get("CHECK_SET") or "frozen",
+                        help="database set (default: CHECK_SET, else frozen)")
+    parser.add_argument("--work")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT)
-    parser.add_argument("--top-netlist", default=level_file("rem_slice", "layout/final.v", "6_final.v"))
-    parser.add_argument("--top-spef", default=level_file("rem_slice", "parasitics/TT.spef", "6_final.spef"))
-    parser.add_argument("--partition-netlist", default=level_file("rem_cluster", "layout/final.v", "6_final.v"))
-    parser.add_argument("--partition-spef",
-                        default=level_file("rem_cluster", "parasitics/TT.spef", "6_final.spef"))
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--top-spef")
+    parser.add_argument("--partition-netlist")
+    parser.add_argument("--partition-spef")
     parser.add_argument("--jobs", type=int, default=THREADS, help="Verilator build jobs")
     args = parser.parse_args()
+    if args.set not in ("frozen", "update"):
+        raise ValueError(f"the database set is {args.set}, not frozen or update")
+
+    # Fill in the files of the chosen set
+    defaults = {
+        "work": os.path.join(ROOT, "build", "checks", *(["update"] if args.set == "update" else []), "idle_power"),
+        "top_netlist": level_file(args.set, "rem_slice", "layout/final.v", "6_final.v"),
+        "top_spef": level_file(args.set, "rem_slice", "parasitics/TT.spef", "6_final.spef"),
+        "partition_netlist": level_file(args.set, "rem_cluster", "layout/final.v", "6_final.v"),
+        "partition_spef": level_file(args.set, "rem_cluster", "parasitics/TT.spef", "6_final.spef"),
+    }
+    for key, value in defaults.items():
+        if getattr(args, key) is None:
+            setattr(args, key, value)
+    say(f"database set {args.set}, work in {args.work}")
     os.makedirs(args.work, exist_ok=True)
 
     # Find the final views of both levels

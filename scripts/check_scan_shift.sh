@@ -4,7 +4,6 @@
 set -u -o pipefail
 
 ROOT="$(cd "$(dirname "$0")/.." && pwd)"
-WORK="${SCAN_WORK:-$ROOT/build/checks/scan_shift}"
 PYTHON="${PYTHON_EXE:-python3}"
 PERIOD_NS=10.0
 STAGES="6_final 5_route 4_cts 3_place"
@@ -14,11 +13,22 @@ fail() {
   exit 1
 }
 
+# Pick the database set, frozen unless CHECK_SET says update
+# The update set reads the kit update's variant alone, so that a missing
+# database fails the check instead of shifting the frozen one.
+CHECK_SET="${CHECK_SET:-frozen}"
+case "$CHECK_SET" in
+  frozen) VARIANTS="eco base"; WORK="${SCAN_WORK:-$ROOT/build/checks/scan_shift}" ;;
+  update) VARIANTS="update"; WORK="${SCAN_WORK:-$ROOT/build/checks/update/scan_shift}" ;;
+  *) fail "CHECK_SET is $CHECK_SET, not frozen or update" ;;
+esac
+echo "scan: database set $CHECK_SET, work in $WORK"
+
 # Latest stage that the flow wrote for a level, its repaired database first
 latest_odb() {
   local results="$ROOT/build/$1/results/asap7/$1"
   for stage in $STAGES; do
-    for variant in eco base; do
+    for variant in $VARIANTS; do
       if [ -f "$results/$variant/$stage.odb" ]; then
         echo "$results/$variant/$stage.odb"
         return
@@ -81,16 +91,24 @@ for tool in openroad iverilog vvp "$PYTHON"; do
   command -v "$tool" >/dev/null || fail "$tool is not on PATH"
 done
 
-# Find the databases: none for every level the flow has built, one for a
-# partition alone, or a top and the partition that its chains pass through
-if [ $# -ge 1 ]; then
+# Find the databases: none for every level the flow has built, rem_cluster
+# for the partition alone, or a database and the partition that its chains
+# pass through
+if [ "${1:-}" = rem_cluster ]; then
+  partition_odb=""
+  level_odb=$(latest_odb rem_cluster)
+  [ -n "$level_odb" ] || fail "no rem_cluster database of the $CHECK_SET set under build/rem_cluster"
+  level_name=partition
+elif [ $# -ge 1 ]; then
   level_odb=$1
   partition_odb=${2:-}
+  level_name=level
 else
   partition_odb=$(latest_odb rem_cluster)
   level_odb=$(latest_odb rem_slice)
-  [ -n "$partition_odb" ] || fail "no rem_cluster database under build/rem_cluster"
-  [ -n "$level_odb" ] || fail "no rem_slice database under build/rem_slice, so the top's chains cannot be shifted"
+  [ -n "$partition_odb" ] || fail "no rem_cluster database of the $CHECK_SET set under build/rem_cluster"
+  [ -n "$level_odb" ] || fail "no rem_slice database of the $CHECK_SET set under build/rem_slice, so the top's chains cannot be shifted"
+  level_name=level
 fi
 for odb in "$level_odb" ${partition_odb:+"$partition_odb"}; do
   [ -f "$odb" ] || fail "no database $odb"
@@ -109,8 +127,8 @@ if [ -n "$partition_odb" ]; then
   simulate partition
   simulate level partition
 else
-  prepare level "$level_odb"
-  simulate level
+  prepare "$level_name" "$level_odb"
+  simulate "$level_name"
 fi
 echo "scan: not simulated: capture, and chains through any level not given here"
 echo "CHECK PASS"

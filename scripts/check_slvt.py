@@ -6,7 +6,9 @@ import re
 import shutil
 import sys
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LIMIT_PCT = 35.0
+LEVELS = ("rem_cluster", "rem_slice")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "always", "initial",
@@ -59,6 +61,18 @@ def count_verilog(path, top):
     return totals
 
 
+def final_netlist(check_set, level):
+    """The flow's final netlist of a level in the chosen database set."""
+    # The update set reads its own variant alone, so a missing netlist stops the check.
+    variants = ["update"] if check_set == "update" else ["eco", "base"]
+    results = os.path.join(ROOT, "build", level, "results", "asap7", level)
+    for variant in variants:
+        path = os.path.join(results, variant, "6_final.v")
+        if os.path.exists(path):
+            return path
+    return os.path.join(results, variants[-1], "6_final.v")
+
+
 def count_odb(path):
     import odb
     db = odb.dbDatabase.create()
@@ -72,16 +86,10 @@ def count_odb(path):
     return totals
 
 
-def main():
-    parser = argparse.ArgumentParser(description="SLVT share of standard cells")
-    parser.add_argument("netlist", help="Verilog netlist or OpenROAD database")
-    parser.add_argument("--top", help="top module of a hierarchical netlist")
-    parser.add_argument("--limit", type=float, default=LIMIT_PCT)
-    args = parser.parse_args()
-
-    if not os.path.exists(args.netlist):
-        raise FileNotFoundError(args.netlist)
-    if args.netlist.endswith(".odb"):
+def share_of(path, top, limit):
+    if not os.path.exists(path):
+        raise FileNotFoundError(path)
+    if path.endswith(".odb"):
         try:
             import odb  # noqa: F401
         except ImportError:
@@ -90,9 +98,9 @@ def main():
             if openroad is None:
                 raise RuntimeError("openroad is not on PATH to read a database")
             os.execv(openroad, [openroad, "-python", "-exit", "-no_splash", os.path.abspath(__file__)] + sys.argv[1:])
-        totals = count_odb(args.netlist)
+        totals = count_odb(path)
     else:
-        totals = count_verilog(args.netlist, args.top)
+        totals = count_verilog(path, top)
 
     # Sort the cells by flavour
     flavours = {"L": 0, "R": 0, "SL": 0}
@@ -111,10 +119,33 @@ def main():
     say(f"not counted: {physical} tap, fill and decap cells; "
         f"{sum(others.values())} other instances ({', '.join(sorted(others)[:6])})")
     if cells == 0:
-        raise ValueError("no standard cell of the kit in the netlist")
+        raise ValueError(f"no standard cell of the kit in {path}")
     share = 100.0 * flavours["SL"] / cells
-    say(f"SLVT share {share:.2f}%, limit {args.limit}%")
-    return share <= args.limit, f"SLVT share {share:.2f}% over the limit of {args.limit}%"
+    say(f"SLVT share {share:.2f}%, limit {limit}%")
+    return share <= limit, f"SLVT share {share:.2f}% over the limit of {limit}% in {path}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="SLVT share of standard cells")
+    parser.add_argument("netlist", nargs="?", help="Verilog netlist or OpenROAD database "
+                        "(default: the final netlist of each level in the database set)")
+    parser.add_argument("--top", help="top module of a hierarchical netlist")
+    parser.add_argument("--set", default=os.environ.get("CHECK_SET") or "frozen",
+                        help="database set, frozen or update (default: CHECK_SET, else frozen)")
+    parser.add_argument("--level", choices=LEVELS, help="one level's final netlist alone")
+    parser.add_argument("--limit", type=float, default=LIMIT_PCT)
+    args = parser.parse_args()
+    if args.set not in ("frozen", "update"):
+        raise ValueError(f"the database set is {args.set}, not frozen or update")
+
+    # Given netlist, else the final netlists of the set
+    if args.netlist:
+        return share_of(args.netlist, args.top, args.limit)
+    say(f"database set {args.set}")
+    verdicts = [share_of(final_netlist(args.set, level), level, args.limit)
+                for level in ([args.level] if args.level else LEVELS)]
+    failed = [reason for passed, reason in verdicts if not passed]
+    return not failed, "; ".join(failed)
 
 
 if __name__ == "__main__":

@@ -16,18 +16,36 @@ proc check_fail {reason} {
   exit 1
 }
 
+# Database set: frozen (the signed-off pair on the installed kit) or update
+# (the kit update's pair, with parasitics extracted on the updated rules)
+set check_set [expr {[info exists ::env(CHECK_SET)] && $::env(CHECK_SET) ne "" ? $::env(CHECK_SET) : "frozen"}]
+if {$check_set ni {frozen update}} {
+  check_fail "cannot run: CHECK_SET is $check_set, not frozen or update"
+}
+
 # Prefer the sign-off run's own netlist and parasitics, else the flow's final
 # ones, from the repaired variant where there is one
+# The update set never falls back to the frozen variants, so that a missing
+# file fails the check instead of timing the frozen design.
 proc level_file {root level signoff_path flow_name} {
-  set from_signoff [file join $root build signoff $level $signoff_path]
+  if {$::check_set eq "update"} {
+    set run ${level}_update
+    set variants {update}
+  } else {
+    set run $level
+    set variants {eco base}
+  }
+  set from_signoff [file join $root build signoff $run $signoff_path]
   if {[file exists $from_signoff]} {
     return $from_signoff
   }
   set results [file join $root build $level results asap7 $level]
-  if {[file exists [file join $results eco $flow_name]]} {
-    return [file join $results eco $flow_name]
+  foreach variant $variants {
+    if {[file exists [file join $results $variant $flow_name]]} {
+      return [file join $results $variant $flow_name]
+    }
   }
-  return [file join $results base $flow_name]
+  return [file join $results [lindex $variants end] $flow_name]
 }
 
 # Run every corner and mode in a session of its own, unless FLAT_CORNER and
@@ -71,6 +89,7 @@ if {![info exists ::env(FLAT_CORNER)]} {
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
+say "database set $check_set"
 set process [dict get {slow SS fast FF} $corner]
 
 # Find the files of both levels
