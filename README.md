@@ -105,7 +105,12 @@ utilization:
   views), and the repair rounds add none. The final database of slice-30e
   holds all 6,955 of them (`BUFx2_ASAP7_75t_R`, 507.0 um²) in 4,162
   chains, which is 8.1% of the top's own cell area of 6,280.5 um² in
-  sign-off's placement figures. They routed without overflow.
+  sign-off's placement figures. They routed without overflow. By the
+  path each chain serves (`runs/slice_22_hold_buffers.rst`), 1,508 of the
+  1,553 scan-hop chains are there only for the flow's 15 ps hold margin.
+  The SRAM inputs (2,303 buffers) need theirs for the SRAM models' 50 ps
+  hold time, and the partition outputs (1,379) and stream inputs (564) for
+  the derates on the divergent part of the tree.
 - Global placement of the top diverged once (GPL-0305, slice-24) and met a
   divergence that it reverted in each later trial (overflow 0.150 at the
   kept snapshot); its cause is not found.
