@@ -10,12 +10,13 @@ KIT_UPDATE="${KIT_UPDATE:-build/kit_update}"
 POWER_JOBS="${POWER_JOBS:-3}"
 
 usage() {
-  echo "usage: scripts/own_checks.sh frozen|update [partition|top|signoff|all|summary]" >&2
+  echo "usage: scripts/own_checks.sh frozen|update [partition|top|signoff|all|summary [GROUP]]" >&2
   exit 2
 }
 
 SET="${1:-}"
 GROUP="${2:-all}"
+SUMMARY_OF="${3:-all}"
 case "$SET" in
   frozen) VARIANT=eco ;;
   update) VARIANT=update ;;
@@ -32,11 +33,16 @@ PARTITION_CHECKS=(floorplan-rem_cluster slvt-rem_cluster banned-rem_cluster scan
 TOP_CHECKS=(floorplan-rem_slice slvt-rem_slice banned-rem_slice xprop scan_shift)
 SIGNOFF_CHECKS=(flat_timing idle_power)
 ALL_CHECKS=("${PARTITION_CHECKS[@]}" "${TOP_CHECKS[@]}" "${SIGNOFF_CHECKS[@]}")
+# The summary alone reads the verdicts of a group, or of all, without running them.
 case "$GROUP" in
+  summary) [ "$SUMMARY_OF" != summary ] || usage; SHOWN=$SUMMARY_OF ;;
+  *) SHOWN=$GROUP ;;
+esac
+case "$SHOWN" in
   partition) NAMES=("${PARTITION_CHECKS[@]}") ;;
   top) NAMES=("${TOP_CHECKS[@]}") ;;
   signoff) NAMES=("${SIGNOFF_CHECKS[@]}") ;;
-  all|summary) NAMES=("${ALL_CHECKS[@]}") ;;
+  all) NAMES=("${ALL_CHECKS[@]}") ;;
   *) usage ;;
 esac
 
@@ -123,7 +129,7 @@ fi
 
 # Summary, in a fixed order; a check without a verdict file did not finish
 summary="$LOG/summary.txt"
-[ "$GROUP" = all ] || [ "$GROUP" = summary ] || summary="$LOG/summary-$GROUP.txt"
+[ "$SHOWN" = all ] || summary="$LOG/summary-$SHOWN.txt"
 echo "own_checks: $SET summary" | tee "$summary"
 failed=0
 for name in "${NAMES[@]}"; do
@@ -138,5 +144,5 @@ for name in "${NAMES[@]}"; do
     *) failed=$((failed + 1)) ;;
   esac
 done
-echo "own_checks: $SET $GROUP: $failed of ${#NAMES[@]} not passed" | tee -a "$summary"
+echo "own_checks: $SET $SHOWN: $failed of ${#NAMES[@]} not passed" | tee -a "$summary"
 [ "$failed" -eq 0 ]
