@@ -72,8 +72,9 @@ The flop libraries were read from sign-off's copies under
 ``build/signoff/rem_slice/liberty``, which drop the ``when`` condition of
 the clock-gate arcs. With the kit's own files, shift mode propagates no
 clock through the clock gates, and 1,548 of the 1,709 chains that feed an
-``SI`` pin showed no timed path. Functional mode gave the same slack on all 4,162
-chains with either set.
+``SI`` pin showed no timed path. In the same session 8,359 of the top's
+9,138 ``SI`` pins had no hold check, against none with sign-off's copies.
+Functional mode gave the same slack on all 4,162 chains with either set.
 
 Classes
 -------
@@ -251,6 +252,6 @@ No buffer was removed and nothing was rebuilt, so the counts without
 buffers or with a smaller margin are estimates from the paths read here,
 on sign-off's extraction rather than the flow's parasitics at the clock
 tree and global route. Only the fast corner was read, and setup was not
-checked for any of the changes named above. Whether
-``scripts/flat_timing.tcl``, which reads the kit's own flop libraries,
-loses the gated clocks in shift mode in the same way was not checked.
+checked for any of the changes named above. ``scripts/flat_timing.tcl``
+reads the kit's own flop libraries, and whether its shift sessions lose the
+same ``SI`` checks was not checked.
