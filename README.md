@@ -103,9 +103,9 @@ utilization:
 - The top's clock tree takes 5,670 hold buffers and global route 1,285 more
   on the partition views with on-chip variation (715 and 457 on the older
   views), and the repair rounds add none. The final database of slice-30e
-  holds all 6,955 of them (`BUFx2_ASAP7_75t_R`, 507.0 um²) in 4,162
-  chains, which is 8.1% of the top's own cell area of 6,280.5 um² in
-  sign-off's placement figures. They routed without overflow. By the
+  holds all 6,955 of them (`BUFx2_ASAP7_75t_R`) in 4,162 chains. Their
+  507.0 um² is 8.1% of the top's own cell area of 6,280.5 um² in sign-off's
+  placement figures, and they routed without overflow. By the
   path each chain serves (`runs/slice_22_hold_buffers.rst`), 1,508 of the
   1,553 scan-hop chains are there only for the flow's 15 ps hold margin.
   The SRAM inputs (2,303 buffers) need theirs for the SRAM models' 50 ps
