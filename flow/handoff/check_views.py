@@ -1,0 +1,190 @@
+# Hand-off view checks
+
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+SIGNOFF_SDC = {
+    "rem_cluster": "flow/rem_cluster/constraints/rem_cluster.{mode}.sdc",
+    "rem_slice": "constraints/rem_slice.{mode}.sdc",
+}
+MODES = ("func", "shift")
+CORNERS = ("SS", "TT", "FF")
+SESSION_LIMIT = 1800
+
+
+def say(text):
+    print(f"handoff check: {text}", flush=True)
+
+
+def session(command, env, log):
+    started = time.time()
+    with open(log, "w") as out:
+        try:
+            status = subprocess.run(command, env=env, stdout=out, stderr=subprocess.STDOUT,
+                                    timeout=SESSION_LIMIT, cwd=ROOT).returncode
+        except subprocess.TimeoutExpired:
+            status = f"ran past {SESSION_LIMIT} s"
+    return status, time.time() - started
+
+
+def figures(path):
+    if not os.path.exists(path):
+        return None
+    with open(path) as file:
+        lines = [line.rstrip("\n") for line in file if line.strip()]
+    return lines
+
+
+def slack(lines, kind):
+    for line in lines:
+        words = line.split()
+        if words[:2] == ["worst", kind]:
+            return float(words[2])
+    return None
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--handoff", required=True, help="folder of the written views")
+parser.add_argument("--work", required=True, help="folder for the sessions' figures and logs")
+parser.add_argument("--cluster-odb", required=True)
+parser.add_argument("--slice-odb", required=True)
+parser.add_argument("--views", required=True, help="the partition views that the top was built on")
+parser.add_argument("--jobs", type=int, default=3)
+parser.add_argument("--only", action="append", default=[], help="LEVEL.MODE.CORNER")
+parser.add_argument("--written", action="append", default=[], help="LEVEL.MODE.CORNER=SDC, in place of the written file")
+parser.add_argument("--library", action="append", default=[], help="LEVEL.CORNER=LIB, in place of the written model")
+parser.add_argument("--report", help="file that takes a copy of the output")
+args = parser.parse_args()
+
+
+class Copy:
+    def __init__(self, stream, path):
+        self.stream = stream
+        self.file = open(path, "w")
+
+    def write(self, text):
+        self.stream.write(text)
+        self.file.write(text)
+
+    def flush(self):
+        self.stream.flush()
+        self.file.flush()
+
+
+if args.report:
+    sys.stdout = Copy(sys.stdout, args.report)
+os.makedirs(args.work, exist_ok=True)
+replaced = dict(item.split("=", 1) for item in args.written)
+models = dict(item.split("=", 1) for item in args.library)
+odb = {"rem_cluster": args.cluster_odb, "rem_slice": args.slice_odb}
+
+# List the cases
+cases = []
+for level in ("rem_cluster", "rem_slice"):
+    for mode in MODES:
+        for corner in CORNERS:
+            name = f"{level}.{mode}.{corner}"
+            if args.only and name not in args.only:
+                continue
+            written = replaced.get(name, os.path.join(args.handoff, "sdc", f"{name}.sdc"))
+            cases.append((name, level, mode, corner, written))
+if not cases:
+    say(f"FAIL: no case matches {args.only}")
+    print("CHECK FAIL: no case to check")
+    sys.exit(1)
+
+# Time each case with the sign-off SDC and with the written one, each in a session of its own
+jobs = []
+for name, level, mode, corner, written in cases:
+    for kind, sdc in (("signoff", SIGNOFF_SDC[level].format(mode=mode)), ("written", written)):
+        env = dict(os.environ, HANDOFF_KIND=kind, HANDOFF_LEVEL=level, HANDOFF_CORNER=corner,
+                   HANDOFF_SDC=os.path.abspath(sdc), HANDOFF_ODB=os.path.abspath(odb[level]),
+                   HANDOFF_SPEF=os.path.abspath(os.path.join(args.handoff, "spef", f"{level}.{corner}.spef")),
+                   HANDOFF_VIEWS=os.path.abspath(args.views),
+                   HANDOFF_OUT=os.path.abspath(os.path.join(args.work, f"{name}.{kind}.txt")))
+        if os.path.exists(env["HANDOFF_OUT"]):
+            os.remove(env["HANDOFF_OUT"])
+        command = ["openroad", "-no_splash", "-threads", "1", "-exit", os.path.join(HERE, "slack.tcl")]
+        jobs.append((name, kind, command, env, os.path.join(args.work, f"{name}.{kind}.log")))
+say(f"{len(jobs)} timing sessions, {args.jobs} at a time")
+results = {}
+with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+    running = {pool.submit(session, command, env, log): (name, kind, env) for name, kind, command, env, log in jobs}
+    for done in concurrent.futures.as_completed(running):
+        name, kind, env = running[done]
+        status, seconds = done.result()
+        results[(name, kind)] = (status, figures(env["HANDOFF_OUT"]))
+        say(f"{name} with the {kind} SDC: exit {status} after {seconds:.0f} s")
+
+# Compare the figures of each case
+failures = []
+rows = []
+for name, level, mode, corner, written in cases:
+    verdict = "equal"
+    pair = {}
+    for kind in ("signoff", "written"):
+        status, lines = results[(name, kind)]
+        if status != 0 or not lines or not any(line.startswith("worst max") for line in lines) \
+                or not any(line.startswith("port ") for line in lines) \
+                or not any(line.startswith("unconstrained ") for line in lines):
+            verdict = f"cannot run with the {kind} SDC (exit {status})"
+            failures.append(f"{name}: {verdict}")
+        pair[kind] = lines or []
+    if verdict == "equal" and pair["signoff"] != pair["written"]:
+        differing = [line for line in pair["written"] if line not in pair["signoff"]]
+        verdict = f"{len(differing)} figures differ"
+        failures.append(f"{name}: {verdict}, first: {differing[0] if differing else 'line count'}")
+        for line in differing[:5]:
+            say(f"{name}: written SDC gives '{line}'")
+    row = [name]
+    for kind in ("signoff", "written"):
+        for side in ("max", "min"):
+            value = slack(pair[kind], side)
+            row.append("-" if value is None else f"{value:.2f}")
+    row.append(verdict)
+    rows.append(row)
+
+# Print the table in ps
+header = ["case", "setup, sign-off SDC", "hold, sign-off SDC", "setup, written", "hold, written", "result"]
+widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
+print("  ".join(text.ljust(width) for text, width in zip(header, widths)))
+for row in rows:
+    print("  ".join(str(text).ljust(width) for text, width in zip(row, widths)))
+
+# Check that each written Liberty reads and links
+wrappers = []
+for level in ("rem_cluster", "rem_slice"):
+    for corner in CORNERS:
+        if args.only and not any(item.startswith(f"{level}.") and item.endswith(f".{corner}") for item in args.only):
+            continue
+        wrappers.append((level, corner))
+for level, corner in wrappers:
+    library = models.get(f"{level}.{corner}", os.path.join(args.handoff, "lib", f"{level}_{corner}.lib"))
+    netlist = os.path.join(args.handoff, "verilog", f"{level}.v")
+    log = os.path.join(args.work, f"{level}.{corner}.link.log")
+    env = dict(os.environ, HANDOFF_LEVEL=level, HANDOFF_LIB=os.path.abspath(library),
+               HANDOFF_NETLIST=os.path.abspath(netlist),
+               HANDOFF_WRAPPER=os.path.abspath(os.path.join(args.work, f"{level}_wrapper.v")))
+    status, seconds = session(["sta", "-no_splash", "-exit", os.path.join(HERE, "link_liberty.tcl")], env, log)
+    with open(log) as file:
+        text = file.read()
+    found = re.search(r"^handoff: linked (\S+) with (\d+) timing arcs, worst setup (\S+)", text, re.M)
+    if status != 0 or not found or int(found.group(2)) == 0:
+        failures.append(f"{library} does not read and link in sta (exit {status}, {log})")
+        say(f"{level} {corner}: Liberty does not link (exit {status})")
+    else:
+        say(f"{level} {corner}: {os.path.basename(library)} links under {found.group(1)} with {found.group(2)} timing arcs, worst setup {found.group(3)} ps")
+
+if failures:
+    for failure in failures:
+        say(f"FAIL: {failure}")
+    print(f"CHECK FAIL: {failures[0]}" + (f" (and {len(failures) - 1} more)" if len(failures) > 1 else ""))
+    sys.exit(1)
+print("CHECK PASS")
