@@ -15,6 +15,7 @@ HANDOFF_LAYER_RC = $(FLOW_HOME)/platforms/asap7/setRC.tcl
 HANDOFF_RULES    = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_SCRIPTS  = scripts/kit_update.py flow/common/eco_attempts.sh flow/common/eco_route.tcl \
                    flow/common/eco_setup.tcl flow/rem_cluster/eco.tcl flow/rem_slice/eco.tcl
+HANDOFF_OTHER_GDS = build/rem_cluster/results/asap7/rem_cluster/base/6_final.gds
 else ifeq ($(HANDOFF_FROM),eco)
 HANDOFF_CLUSTER  = build/rem_cluster/results/asap7/rem_cluster/update
 HANDOFF_SLICE    = build/rem_slice/results/asap7/rem_slice/update
@@ -23,6 +24,7 @@ HANDOFF_LAYER_RC = build/kit_update/setRC.tcl
 HANDOFF_RULES    = build/kit_update/rcx_patterns.rules
 HANDOFF_SCRIPTS  = scripts/kit_update.py flow/update.mk $(sort $(wildcard flow/common/update_*.tcl)) \
                    flow/rem_cluster/update.tcl flow/rem_slice/update.tcl
+HANDOFF_OTHER_GDS = build/rem_cluster/results/asap7/rem_cluster/eco/6_final.gds
 else
 $(error HANDOFF_FROM is eco or frozen, not $(HANDOFF_FROM))
 endif
@@ -163,8 +165,9 @@ handoff-check:
 	mkdir -p $(HANDOFF_DIR)/reports
 	$(HANDOFF_CHECK) --work $(HANDOFF_DIR)/check --report $(HANDOFF_DIR)/reports/check.txt
 
-# The check on one changed value in a written SDC and on a model without its
-# cell, each of which must fail
+# The checks on bad inputs, each of which must fail: a written SDC with one
+# value changed, a model whose cell is renamed, and a partition GDS other than
+# the one that the top holds (HANDOFF_OTHER_GDS, the database before repair)
 handoff-check-fault:
 	mkdir -p $(HANDOFF_WORK)/fault
 	sed 's/^set_clock_uncertainty -setup 30.000000 core_clk$$/set_clock_uncertainty -setup 31.000000 core_clk/' \
@@ -181,4 +184,12 @@ handoff-check-fault:
 	    echo "handoff: the check failed on the changed SDC and on the renamed model, as it must"; \
 	  else \
 	    echo "handoff: the check did not fail on both bad inputs (exit $$status)"; exit 1; \
+	  fi
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/handoff/gds.py $(HANDOFF_SLICE)/6_final.gds $(HANDOFF_OTHER_GDS) \
+	  $(HANDOFF_WORK)/fault/rem_slice.gds > $(HANDOFF_WORK)/fault/gds.log 2>&1; \
+	  status=$$?; cat $(HANDOFF_WORK)/fault/gds.log; \
+	  if [ $$status -ne 0 ] && grep -q 'differs from' $(HANDOFF_WORK)/fault/gds.log; then \
+	    echo "handoff: the GDS step refused $(HANDOFF_OTHER_GDS), as it must"; \
+	  else \
+	    echo "handoff: the GDS step did not refuse $(HANDOFF_OTHER_GDS) (exit $$status)"; exit 1; \
 	  fi

@@ -2,6 +2,7 @@
 
 import argparse
 import glob
+import hashlib
 import os
 import shutil
 import sys
@@ -26,6 +27,18 @@ def content(layout, cell):
             info = layout.get_info(layer)
             shapes[(info.layer, info.datatype)] = count
     return shapes, cell.child_instances()
+
+
+def digest(layout, cell):
+    lines = []
+    for instance in cell.each_inst():
+        lines.append(f"{instance.cell.name} {instance.cplx_trans} {instance.na} {instance.nb}")
+    for layer in layout.layer_indexes():
+        info = layout.get_info(layer)
+        for shape in cell.shapes(layer).each():
+            lines.append(f"{info.layer}/{info.datatype} {shape}")
+    lines.sort()
+    return hashlib.sha256("\n".join(lines).encode()).hexdigest()
 
 
 def is_empty(layout, cell):
@@ -68,17 +81,20 @@ if not layout.has_cell(args.partition):
 merged = False
 if is_empty(layout, layout.cell(args.partition)):
     say(f"{args.partition} is an empty reference, merging {args.partition_gds}")
-    layout.read(args.partition_gds)
+    # Replace cells of the same name rather than add to them, so the kit's
+    # cells that both files hold are not drawn twice
+    options = kdb.LoadLayoutOptions()
+    options.cell_conflict_resolution = kdb.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    layout.read(args.partition_gds, options)
     merged = True
 
-# Compare the partition with its own GDS
+# Compare the partition's instances and shapes with its own GDS
 partition = kdb.Layout()
 partition.read(args.partition_gds)
 if not partition.has_cell(args.partition):
     fail(f"{args.partition_gds} holds no {args.partition}")
 inside = content(layout, layout.cell(args.partition))
-alone = content(partition, partition.cell(args.partition))
-if inside != alone or layout.cell(args.partition).bbox() != partition.cell(args.partition).bbox():
+if digest(layout, layout.cell(args.partition)) != digest(partition, partition.cell(args.partition)):
     fail(f"{args.partition} in the merged GDS differs from {args.partition_gds}")
 say(f"{args.partition} equals {args.partition_gds}: {sum(inside[0].values())} shapes on {len(inside[0])} layers, {inside[1]} instances")
 
