@@ -50,7 +50,14 @@ HANDOFF_VIEW_FILES = $(HANDOFF_DIR)/gds/rem_slice.gds \
 
 .PHONY: handoff handoff-inputs handoff-views handoff-check handoff-check-fault
 
+# Views of the other databases are removed first, because their files can be
+# newer than the sources and would then not be written again
 handoff: handoff-inputs
+	@if [ -d $(HANDOFF_DIR) ] && ! grep -qsx "$(HANDOFF_FROM)" $(HANDOFF_DIR)/FROM; then \
+	  echo "handoff: $(HANDOFF_DIR) holds views of other databases, removing it"; rm -rf $(HANDOFF_DIR); \
+	fi
+	mkdir -p $(HANDOFF_DIR)
+	echo "$(HANDOFF_FROM)" > $(HANDOFF_DIR)/FROM
 	@echo "handoff: views from the $(HANDOFF_FROM) databases into $(HANDOFF_DIR), $(HANDOFF_JOBS) sessions at a time"
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
 	$(MAKE) --no-print-directory handoff-check
@@ -69,7 +76,8 @@ handoff-inputs:
 
 handoff-views: $(HANDOFF_VIEW_FILES)
 	mkdir -p $(HANDOFF_DIR)
-	{ echo "source $(HANDOFF_FROM)"; echo "commit $$(git rev-parse HEAD)"; \
+	{ echo "source $(HANDOFF_FROM)"; \
+	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- flow constraints scripts views || echo ', with uncommitted changes')"; \
 	  cd $(CURDIR) && sha256sum $(HANDOFF_INPUTS); } > $(HANDOFF_DIR)/SOURCES
 
 # Merged GDS, checked cell by cell

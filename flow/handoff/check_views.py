@@ -100,18 +100,29 @@ if not cases:
     print("CHECK FAIL: no case to check")
     sys.exit(1)
 
-# Time each case with the sign-off SDC and with the written one, each in a session of its own
+# Time each case with the sign-off SDC and with the written one in openroad on
+# the database, and with the written one in sta on the final netlist, each in
+# a session of its own
+KINDS = ("signoff", "written", "sta")
+LABELS = {"signoff": "the sign-off SDC in openroad", "written": "the written SDC in openroad",
+          "sta": "the written SDC in sta on the netlist"}
 jobs = []
 for name, level, mode, corner, written in cases:
-    for kind, sdc in (("signoff", SIGNOFF_SDC[level].format(mode=mode)), ("written", written)):
+    for kind in KINDS:
+        sdc = SIGNOFF_SDC[level].format(mode=mode) if kind == "signoff" else written
         env = dict(os.environ, HANDOFF_KIND=kind, HANDOFF_LEVEL=level, HANDOFF_CORNER=corner,
                    HANDOFF_SDC=os.path.abspath(sdc), HANDOFF_ODB=os.path.abspath(odb[level]),
                    HANDOFF_SPEF=os.path.abspath(os.path.join(args.handoff, "spef", f"{level}.{corner}.spef")),
                    HANDOFF_VIEWS=os.path.abspath(args.views),
                    HANDOFF_OUT=os.path.abspath(os.path.join(args.work, f"{name}.{kind}.txt")))
+        env.pop("HANDOFF_NETLIST", None)
         if os.path.exists(env["HANDOFF_OUT"]):
             os.remove(env["HANDOFF_OUT"])
-        command = ["openroad", "-no_splash", "-threads", "1", "-exit", os.path.join(HERE, "slack.tcl")]
+        if kind == "sta":
+            env["HANDOFF_NETLIST"] = os.path.abspath(os.path.join(args.handoff, "verilog", f"{level}.v"))
+            command = ["sta", "-no_splash", "-exit", os.path.join(HERE, "slack.tcl")]
+        else:
+            command = ["openroad", "-no_splash", "-threads", "1", "-exit", os.path.join(HERE, "slack.tcl")]
         jobs.append((name, kind, command, env, os.path.join(args.work, f"{name}.{kind}.log")))
 say(f"{len(jobs)} timing sessions, {args.jobs} at a time")
 results = {}
@@ -121,38 +132,40 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         name, kind, env = running[done]
         status, seconds = done.result()
         results[(name, kind)] = (status, figures(env["HANDOFF_OUT"]))
-        say(f"{name} with the {kind} SDC: exit {status} after {seconds:.0f} s")
+        say(f"{name} with {LABELS[kind]}: exit {status} after {seconds:.0f} s")
 
 # Compare the figures of each case
 failures = []
 rows = []
 for name, level, mode, corner, written in cases:
     verdict = "equal"
-    pair = {}
-    for kind in ("signoff", "written"):
+    found = {}
+    for kind in KINDS:
         status, lines = results[(name, kind)]
         if status != 0 or not lines or not any(line.startswith("worst max") for line in lines) \
                 or not any(line.startswith("port ") for line in lines) \
                 or not any(line.startswith("unconstrained ") for line in lines):
-            verdict = f"cannot run with the {kind} SDC (exit {status})"
+            verdict = f"cannot run with {LABELS[kind]} (exit {status})"
             failures.append(f"{name}: {verdict}")
-        pair[kind] = lines or []
-    if verdict == "equal" and pair["signoff"] != pair["written"]:
-        differing = [line for line in pair["written"] if line not in pair["signoff"]]
-        verdict = f"{len(differing)} figures differ"
-        failures.append(f"{name}: {verdict}, first: {differing[0] if differing else 'line count'}")
-        for line in differing[:5]:
-            say(f"{name}: written SDC gives '{line}'")
+        found[kind] = lines or []
+    for kind in KINDS[1:]:
+        if verdict == "equal" and found["signoff"] != found[kind]:
+            differing = [line for line in found[kind] if line not in found["signoff"]]
+            verdict = f"{len(differing)} figures differ"
+            failures.append(f"{name}: {verdict} with {LABELS[kind]}, first: {differing[0] if differing else 'line count'}")
+            for line in differing[:5]:
+                say(f"{name}: {LABELS[kind]} gives '{line}'")
     row = [name]
-    for kind in ("signoff", "written"):
+    for kind in KINDS:
         for side in ("max", "min"):
-            value = slack(pair[kind], side)
+            value = slack(found[kind], side)
             row.append("-" if value is None else f"{value:.2f}")
     row.append(verdict)
     rows.append(row)
 
 # Print the table in ps
-header = ["case", "setup, sign-off SDC", "hold, sign-off SDC", "setup, written", "hold, written", "result"]
+header = ["case", "setup, sign-off", "hold, sign-off", "setup, written", "hold, written",
+          "setup, sta", "hold, sta", "result"]
 widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
 print("  ".join(text.ljust(width) for text, width in zip(header, widths)))
 for row in rows:
@@ -180,7 +193,34 @@ for level, corner in wrappers:
         failures.append(f"{library} does not read and link in sta (exit {status}, {log})")
         say(f"{level} {corner}: Liberty does not link (exit {status})")
     else:
-        say(f"{level} {corner}: {os.path.basename(library)} links under {found.group(1)} with {found.group(2)} timing arcs, worst setup {found.group(3)} ps")
+        say(f"{level} {corner}: {os.path.basename(library)} links under {found.group(1)} with {found.group(2)} timing arcs, worst setup {found.group(3)} ps at zero port delays")
+
+# Check that each abstract has exactly the netlist's ports and both supplies
+for level in ("rem_cluster", "rem_slice"):
+    with open(os.path.join(args.handoff, "verilog", f"{level}.v")) as file:
+        text = file.read(400000)
+    start = text.find(f"module {level}")
+    ports = set()
+    for line in text[text.find(";", start) + 1:].splitlines():
+        declared = re.match(r"\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?(\S+);", line)
+        if declared:
+            name = declared.group(5)
+            if declared.group(2):
+                high, low = int(declared.group(3)), int(declared.group(4))
+                ports.update(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
+            else:
+                ports.add(name)
+        elif line.strip() and ports:
+            break
+    with open(os.path.join(args.handoff, "lef", f"{level}.lef")) as file:
+        pins = set(re.findall(r"^\s*PIN\s+(\S+)", file.read(), re.M))
+    supplies = {"VDD", "VSS"}
+    if not ports or pins - supplies != ports or not supplies <= pins:
+        failures.append(f"{level}.lef pins differ from the netlist's ports ({len(pins - supplies - ports)} extra, "
+                        f"{len(ports - pins)} missing, supplies {sorted(pins & supplies)})")
+        say(f"{level}: LEF pins differ from the netlist's {len(ports)} ports")
+    else:
+        say(f"{level}: {level}.lef has the netlist's {len(ports)} ports and VDD and VSS")
 
 if failures:
     for failure in failures:

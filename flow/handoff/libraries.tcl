@@ -2,7 +2,9 @@
 
 # Read the kit's cells, the SRAM views and, at the top, the partition's view
 proc handoff_read_libraries {level corner} {
-  suppress_message STA 1212
+  if {[info commands suppress_message] ne ""} {
+    suppress_message STA 1212
+  }
   set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
   set lib_dir [file join $flow_home platforms asap7 lib NLDM]
   set root [file normalize [file join [file dirname [info script]] .. ..]]

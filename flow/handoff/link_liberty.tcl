@@ -59,4 +59,4 @@ foreach port [all_inputs] {
 set_input_delay 0 -clock core_clk $inputs
 set_output_delay 0 -clock core_clk [all_outputs]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts [format "handoff: linked %s with %d timing arcs, worst setup %.2f" [get_name $cell] $arcs $worst]
+puts [format "handoff: linked %s with %d timing arcs, worst setup %.2f at zero port delays" [get_name $cell] $arcs $worst]

@@ -5,9 +5,14 @@ set level $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
 set sdc $::env(HANDOFF_SDC)
 
-# Read the cells, the database and its parasitics
+# Read the cells, the database or the netlist, and the parasitics
 handoff_read_libraries $level $corner
-read_db $::env(HANDOFF_ODB)
+if {[info exists ::env(HANDOFF_NETLIST)]} {
+  read_verilog $::env(HANDOFF_NETLIST)
+  link_design $level
+} else {
+  read_db $::env(HANDOFF_ODB)
+}
 read_spef $::env(HANDOFF_SPEF)
 
 # Read the constraints
