@@ -8,6 +8,9 @@ PYTHON="${PYTHON_EXE:-python3}"
 FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 PARTITION="$ROOT/build/rem_cluster/results/asap7/rem_cluster/eco"
 
+# Keep every fault run on the frozen set, whatever the caller's environment
+unset CHECK_SET
+
 # Banned-cell check on a netlist with one SLVT flip-flop and one xp cell
 fault_banned() {
   local work="$ROOT/build/checks/faults/banned"
