@@ -71,15 +71,12 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=operators",
       "+test=gaps",
       "+test=counters",
-      "+test=drops",
       "+test=group_hits",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=config",
-      "+test=random",
       "+test=throughput"
     ]
   },

@@ -182,9 +182,14 @@ Each bench run replays some cases and adds directed checks of its own, whose
 expected reports come from the testbench's own model of the specification
 (``tb/rem_tb_pkg.sv``). A run stops at its first failure. The main runs are
 listed in ``designs/rem_slice.json``, and together they must finish within the
-40 s budget of the bench. The extra bench in ``signoff/rem_slice.toml``
-repeats ``drops`` and ``counters`` and runs ``offset_wrap`` with the hit
-checker (``tb/rem_hit_check.sv``) bound to the spine's crossbar.
+40 s budget of the bench. They are ``workload``, ``latency``, ``gaps``,
+``counters``, ``group_hits``, ``core_reset``, ``apb_reset``, ``config`` and
+``throughput``. The extra bench in ``signoff/rem_slice.toml`` runs
+``operators``, ``random``, ``drops``, ``counters``, ``offset_wrap``,
+``long_hold``, ``backlog``, ``hit_order`` and the three ``group_sweep`` runs
+with the hit checker (``tb/rem_hit_check.sv``) bound to the spine's crossbar.
+The coverage and mutant checks count both benches, but a release counts the
+main runs alone.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -205,7 +210,9 @@ checker (``tb/rem_hit_check.sv``) bound to the spine's crossbar.
    * - ``drops``
      - The ``hit_ready`` and ``hit_fields`` cases, then two and three hits of a byte and the NOP sled against the last group, with reports plus counted drops equal to the hits.
    * - ``group_hits``
-     - Two, three and four end cells of one group on one byte. In groups 8 and 21 of cluster 0, 12 and 13 of cluster 1 and 6 and 17 of cluster 2, class cells match every letter of a sweep and each other cell matches one letter, so every position is reported as the second of a pair, dropped as the third or fourth of a set, or reported as a suffix end ahead of a lower prefix end of its byte. A prefix held from group 2 of cluster 2 meets its suffix in group 3 on one byte. The letters go once with idle cycles between them and once back to back, and ``THIRD_HIT_DROPS`` of each cluster is checked at the end.
+     - Three end cells in every group of every cluster, one group of each cluster a round, from the last group to the first. The cells are class cells at positions *p*, *p* + 3 and *p* + 5 modulo 8, where *p* is the group number plus three times the cluster number, modulo 8. By the group number plus the cluster number modulo 3 they hold a suffix, a prefix and a report end, three ends without the suffix flag, or two suffix ends around a report end. Four byte values each hit two or three of the cells, so every cell is reported or dropped as the first or second of a pair or the third of a set, and a suffix end goes ahead of the other ends of its byte. Each byte hits at least two cells of the group under test, so the groups loaded in earlier rounds only count third hits. In groups 3, 7, 11, 15, 19 and 23, where the layout holds a suffix end, a prefix held from the group before meets it on the same byte. The suffix and prefix ends of a cluster share one counter entry with bounds of exactly 1, so a suffix request that trails a prefix request of its own byte loses its report. The bytes go once with idle cycles between them and once in one beat, and ``THIRD_HIT_DROPS`` of each cluster is checked at the end.
+   * - ``group_sweep``
+     - The rounds of ``group_hits`` with eight end cells, one at every position, in every group of one column of every cluster (``+column=0`` to ``2``). Their roles cycle over suffix, prefix and report ends. Thirty byte values hit pairs, threes, fours and all eight cells, and a prefix held from the group before meets a suffix end in every group but the first.
    * - ``core_reset``, ``apb_reset``
      - Each reset alone, idle, in mid-traffic and during an access, and an access or beat in the first cycle after it.
    * - ``config``

@@ -181,19 +181,21 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_256x34"
 
-# Long-packet, hit-order, hit-request and stream runs
-# The 70,000-byte packet of offset_wrap, the 41,105 bytes of long_hold and the 260
-# configuration writes of hit_order take about 25 s, 20 s and 5 s to simulate, more than the
-# main bench's 40 s budget leaves, so they run only with the coverage and mutant checks. The
-# hit checker binds to the spine's crossbar and the stream check to the spine itself, which a
-# netlist no longer has, so the runs that fill the crossbar's queues and the report FIFO
-# repeat here with them.
+# Long-packet, hit-order, group-sweep, hit-request and stream runs
+# offset_wrap, long_hold, hit_order and each group_sweep run take about 25 s, 20 s, 5 s and 11 s
+# to simulate, more than the main bench's 40 s budget leaves, and operators and random moved here
+# to make room for group_hits, so they run only with the coverage and mutant checks. The hit
+# checker binds to the spine's crossbar and the stream check to the spine itself, which a netlist
+# no longer has, so drops, counters and backlog, which fill the crossbar's queues and the report
+# FIFO, run here with them.
 [[extra_bench]]
 top = "rem_slice_tb"
 files = ["tb/rem_tb_pkg.sv", "tb/rem_slice_tb.sv", "tb/rem_hit_check.sv", "tb/rem_stream_check.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=offset_wrap", "+test=long_hold", "+test=backlog", "+test=hit_order", "+test=drops", "+test=counters"]
+plusargs = ["+test=offset_wrap", "+test=long_hold", "+test=backlog", "+test=hit_order", "+test=drops", "+test=counters",
+            "+test=operators", "+test=random", "+test=group_sweep +column=0", "+test=group_sweep +column=1",
+            "+test=group_sweep +column=2"]
 
 # Unread ports
 [[allow]]

@@ -1343,6 +1343,7 @@ module rem_slice_tb;
       "long_hold": build_long_hold();
       "hit_order": build_hit_order();
       "group_hits": build_group_hits();
+      "group_sweep": build_group_sweep();
       "backlog": build_backlog();
       "throughput": build_throughput();
       default: fail($sformatf("unknown test %s", test_name));

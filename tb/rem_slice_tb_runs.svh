@@ -762,80 +762,145 @@
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Several end cells of one group on one byte, swept over the cell positions
+  // Several end cells of one group on one byte, in every group of every cluster
 
-  function automatic void add_byte_rule(int cluster, int index, int character, bit is_class, int code,
-                                        int counter = 0, bit hold = 0);
-    do_write(cell_addr(cluster, index), cell_word(character, is_class, QUANT_ONE, 1, 1, 1, code == ACTION_SUFFIX,
-                                                  hold));
-    do_write(action_addr(cluster, index % 256), action_word(code, counter, 16'h1000 + 16'h100 * cluster + index));
+  localparam int SWEEP_ENTRY = 7'h50;
+
+  // One-byte rule of a class cell, on the sweep's counter entry of its cluster
+  function automatic void add_class_end(int cluster, int index, int class_index, int code);
+    do_write(cell_addr(cluster, index), cell_word(class_index, 1, QUANT_ONE, 1, 1, 1, code == ACTION_SUFFIX));
+    do_write(action_addr(cluster, index % 256),
+             action_word(code, (cluster << 7) | SWEEP_ENTRY, 16'h1000 + 16'h100 * cluster + index));
   endfunction
 
-  // One group of one-byte rules from a layout of eight characters. A digit k is a class-k cell with
-  // base_code, a lower-case letter reports, a capital letter is a suffix end of its lower-case byte, and
-  // a dot leaves the cell unused. Prefix and suffix ends read one counter entry.
-  function automatic void add_group(int cluster, int group, string layout, int base_code = ACTION_REPORT,
-                                    int counter = 0);
-    for (int j = 0; j < 8; j++) begin
-      byte character;
-      character = layout[j];
-      if (character >= "0" && character <= "9")
-        add_byte_rule(cluster, 8 * group + j, character - "0", 1, base_code, counter);
-      else if (character >= "A" && character <= "Z")
-        add_byte_rule(cluster, 8 * group + j, character + 8'h20, 0, ACTION_SUFFIX, counter);
-      else if (character != ".")
-        add_byte_rule(cluster, 8 * group + j, character, 0, ACTION_REPORT);
-    end
-  endfunction
-
-  function automatic void build_group_hits();
-    string sweep_a = "abcdefg";
-    string sweep_b = "hijklmn";
-
-    // Put the letters of each sweep in their own class in every cluster that holds class cells
-    do_note("group_hits: loading classes and groups");
-    for (int c = 0; c < 3; c++) begin
-      for (int k = 0; k < 7; k++) begin
-        do_write(class_addr(c, sweep_a[k]), 32'h1);
-        do_write(class_addr(c, sweep_b[k]), 32'h2);
+  // Load one group with class cells, slot k being a cell of class k. Eight slots take every position,
+  // and their roles cycle over suffix, prefix and report ends. Three slots take positions that rotate
+  // with the group and the cluster, and one of three layouts: a suffix, a prefix and a report end,
+  // three ends without the suffix flag, or two suffix ends around a report end. Returns the first
+  // suffix slot, or -1.
+  function automatic int load_sweep_group(int cluster, int group, int slots);
+    int positions[$];
+    int codes[$];
+    int suffix_slot;
+    int rotation;
+    rotation = (group + cluster) % 3;
+    if (slots == 8) begin
+      for (int j = 0; j < 8; j++) begin
+        positions.push_back(j);
+        case ((j + rotation) % 3)
+          0: codes.push_back(ACTION_SUFFIX);
+          1: codes.push_back(ACTION_PREFIX);
+          default: codes.push_back(ACTION_REPORT);
+        endcase
       end
+    end else begin
+      int first;
+      first = (group + 3 * cluster) % 8;
+      positions.push_back(first);
+      positions.push_back((first + 3) % 8);
+      positions.push_back((first + 5) % 8);
+      positions.sort();
+      case (rotation)
+        0: codes = '{ACTION_SUFFIX, ACTION_PREFIX, ACTION_REPORT};
+        1: codes = '{ACTION_REPORT, ACTION_PREFIX, ACTION_REPORT};
+        default: codes = '{ACTION_SUFFIX, ACTION_REPORT, ACTION_SUFFIX};
+      endcase
+    end
+    suffix_slot = -1;
+    foreach (positions[k]) begin
+      if (codes[k] == ACTION_SUFFIX && suffix_slot < 0) suffix_slot = k;
+      add_class_end(cluster, 8 * group + positions[k], k, codes[k]);
+    end
+    return suffix_slot;
+  endfunction
+
+  // Sweep groups from the last to the first, one group of every cluster a round. Every pattern hits
+  // at least two cells of the group under test, so the groups loaded in earlier rounds, which lie
+  // further down the array, only count third hits and never reach the banks.
+  function automatic void sweep_groups(int groups[$], int slots, logic [7:0] masks[$], string pattern_text,
+                                       int held_every, int flow);
+    byte unsigned values[$];
+
+    // Give each pattern a byte value whose class vector is its set of slots
+    if (slots == 3) begin
+      values = '{"w", "x", "y", "z"};
+    end else begin
+      foreach (masks[m]) values.push_back(8'hA0 + 8'(m));
+    end
+    for (int c = 0; c < CLUSTERS; c++) begin
+      foreach (masks[m]) do_write(class_addr(c, values[m]), 32'(masks[m]));
+      do_write(class_addr(c, "h"), 32'h0);
+      do_write(bounds_addr(c, SWEEP_ENTRY), bounds_word(1, 1));
     end
 
-    // Sweep suffix ends against a class-cell prefix end of their entry. Bounds of exactly 1 fit only the
-    // prefix of the byte before, so a suffix request that trails the prefix of its own byte loses its report.
-    add_group(0, 8, "0ABCDEFA", ACTION_PREFIX, 9'h020);
-    add_group(2, 6, "ABCD0EFG", ACTION_PREFIX, 9'h120);
-    do_write(bounds_addr(0, 8'h20), bounds_word(1, 1));
-    do_write(bounds_addr(2, 8'h20), bounds_word(1, 1));
+    foreach (groups[r]) begin
+      int group;
+      bit held;
+      byte_queue_t payload;
+      payload.delete();
+      group = groups[r];
+      held = group > 0 && held_every > 0 && (group % held_every) == held_every - 1;
+      do_note($sformatf("group %0d of every cluster%s", group, held ? ", with a held prefix" : ""));
 
-    // Sweep report ends as the second of a pair and the third or fourth of a set
-    add_group(0, 21, "1hijklmn");
-    add_group(1, 12, "a0bcdefg");
-    add_group(1, 13, "1hijklmn");
-    add_group(2, 17, "11hijkll");
+      // Load the group, and a held prefix just ahead of it whose byte also hits its first suffix end
+      for (int c = 0; c < CLUSTERS; c++) begin
+        int suffix_slot;
+        suffix_slot = load_sweep_group(c, group, slots);
+        if (held && suffix_slot >= 0) begin
+          do_write(cell_addr(c, 8 * group - 1), cell_word("h", 0, QUANT_ONE, 1, 1, 1, 0, 1));
+          do_write(action_addr(c, 8 * group - 1),
+                   action_word(ACTION_PREFIX, (c << 7) | SWEEP_ENTRY, 16'h1000 + 16'h100 * c + 8 * group - 1));
+          do_write(class_addr(c, "h"), 32'h1 << suffix_slot);
+        end
+      end
 
-    // Hold a prefix in group 2 for its suffix in group 3, with a report end below the suffix
-    add_byte_rule(2, 23, "n", 0, ACTION_PREFIX, 9'h130, 1);
-    add_group(2, 3, "n.N.....", ACTION_REPORT, 9'h130);
-    do_write(bounds_addr(2, 8'h30), bounds_word(1, 1));
+      // Send the patterns one byte at a time, so the hits of a byte leave before the next one arrives
+      if (pattern_text.len() > 0) begin
+        send_text(pattern_text, flow + 2 * r, MODE_SINGLE, 10);
+      end else begin
+        foreach (values[m]) payload.push_back(values[m]);
+        send_bytes(payload, flow + 2 * r, MODE_SINGLE, 10);
+      end
 
-    // Send each letter alone, so its hits leave before the next byte arrives
-    do_note("group_hits: one letter at a time");
-    send_text({"gbcdefag", sweep_b}, 16'h0F01, MODE_SINGLE, 8);
-    do_drain(2000, "one letter at a time");
+      // Send four h. From the third one on, a suffix pairs with the newest prefix only if its request
+      // leaves ahead of the held prefix of its own byte.
+      if (held) send_text("hhhh", flow + 2 * r + 1, MODE_SINGLE, 10);
+      do_drain(3000, $sformatf("group %0d of every cluster", group));
 
-    // Send the letters back to back, at most 16 kept hits a cluster so that the hit queue never fills
-    do_note("group_hits: letters back to back");
-    send_text("nmlkjih", 16'h0F02, MODE_FULL, 0, 0);
-    send_text("gfedcbag", 16'h0F02, MODE_FULL, 60, 1);
-    do_drain(2000, "letters back to back");
-
-    // Send three n. The suffix at offset 2 fits only the prefix at 1, and only if it reaches the bank
-    // ahead of the prefix of its own byte.
-    do_note("group_hits: held prefix and suffix on one byte");
-    send_text("nnn", 16'h0F03, MODE_SINGLE, 8);
-    do_drain(2000, "held prefix and suffix on one byte");
+      // Send eight patterns in one beat. At most 16 hits a cluster wait, so the hit queue never fills.
+      payload.delete();
+      for (int m = 0; m < 8; m++) payload.push_back(values[m % values.size()]);
+      send_bytes(payload, flow + 2 * r + 1, MODE_FULL);
+      do_drain(3000, $sformatf("group %0d of every cluster, back to back", group));
+    end
     do_check_counters("group_hits");
+  endfunction
+
+  // Three end cells in every group of every cluster
+  function automatic void build_group_hits();
+    int groups[$];
+    logic [7:0] masks[$];
+    for (int g = cells_per_cluster / 8 - 1; g >= 0; g--) groups.push_back(g);
+    masks = '{8'b011, 8'b101, 8'b110, 8'b111};
+    sweep_groups(groups, 3, masks, "wxyzwzyxww", 4, 16'h0F00);
+  endfunction
+
+  // Eight end cells in every group of one column of every cluster
+  function automatic void build_group_sweep();
+    int groups[$];
+    logic [7:0] masks[$];
+    int column;
+    if (!$value$plusargs("column=%d", column)) column = 0;
+    for (int g = 8 * column + 7; g >= 8 * column; g--) if (g < cells_per_cluster / 8) groups.push_back(g);
+
+    // Pairs, triples, fours and all eight
+    for (int k = 1; k < 8; k++) masks.push_back(8'h01 | (8'h01 << k));
+    for (int k = 1; k < 7; k++) masks.push_back(8'h80 | (8'h01 << k));
+    for (int k = 1; k < 6; k++) masks.push_back(8'h03 << k);
+    for (int k = 1; k < 7; k++) masks.push_back(8'h81 | (8'h01 << k));
+    for (int k = 0; k < 5; k++) masks.push_back(8'h0F << k);
+    masks.push_back(8'hFF);
+    sweep_groups(groups, 8, masks, "", 1, 16'h0E00 + 16'h40 * column);
   endfunction
 
   // ---------------------------------------------------------------------------
