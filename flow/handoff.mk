@@ -174,8 +174,9 @@ handoff-check:
 	$(HANDOFF_CHECK) --work $(HANDOFF_DIR)/check --report $(HANDOFF_DIR)/reports/check.txt
 
 # The checks on bad inputs, each of which must fail: a written SDC with one
-# value changed, a model whose cell is renamed, and a partition GDS other than
-# the one that the top holds (HANDOFF_OTHER_GDS, the database before repair)
+# value changed, a model whose cell is renamed, an abstract with one pin
+# renamed, and a partition GDS other than the one that the top holds
+# (HANDOFF_OTHER_GDS, the database before repair)
 handoff-check-fault:
 	mkdir -p $(HANDOFF_WORK)/fault
 	sed 's/^set_clock_uncertainty -setup 30.000000 core_clk$$/set_clock_uncertainty -setup 31.000000 core_clk/' \
@@ -183,15 +184,19 @@ handoff-check-fault:
 	! cmp -s $(HANDOFF_DIR)/sdc/rem_cluster.func.SS.sdc $(HANDOFF_WORK)/fault/rem_cluster.func.SS.sdc
 	sed 's/cell ("rem_cluster")/cell ("rem_cluster_renamed")/' $(HANDOFF_DIR)/lib/rem_cluster_SS.lib > $(HANDOFF_WORK)/fault/rem_cluster_SS.lib
 	! cmp -s $(HANDOFF_DIR)/lib/rem_cluster_SS.lib $(HANDOFF_WORK)/fault/rem_cluster_SS.lib
+	sed 's/^  PIN clk_active$$/  PIN clk_enable/' $(HANDOFF_DIR)/lef/rem_cluster.lef > $(HANDOFF_WORK)/fault/rem_cluster.lef
+	! cmp -s $(HANDOFF_DIR)/lef/rem_cluster.lef $(HANDOFF_WORK)/fault/rem_cluster.lef
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/fault/check --only rem_cluster.func.SS \
 	  --written rem_cluster.func.SS=$(HANDOFF_WORK)/fault/rem_cluster.func.SS.sdc \
-	  --library rem_cluster.SS=$(HANDOFF_WORK)/fault/rem_cluster_SS.lib --report $(HANDOFF_WORK)/fault/check.txt; \
+	  --library rem_cluster.SS=$(HANDOFF_WORK)/fault/rem_cluster_SS.lib --lef rem_cluster=$(HANDOFF_WORK)/fault/rem_cluster.lef \
+	  --report $(HANDOFF_WORK)/fault/check.txt; \
 	  status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q 'rem_cluster.func.SS: [0-9]* figures differ' $(HANDOFF_WORK)/fault/check.txt \
-	     && grep -q 'rem_cluster_SS.lib does not read and link' $(HANDOFF_WORK)/fault/check.txt; then \
-	    echo "handoff: the check failed on the changed SDC and on the renamed model, as it must"; \
+	     && grep -q 'rem_cluster_SS.lib does not read and link' $(HANDOFF_WORK)/fault/check.txt \
+	     && grep -q 'rem_cluster.lef pins differ' $(HANDOFF_WORK)/fault/check.txt; then \
+	    echo "handoff: the check failed on the changed SDC, the renamed model and the renamed pin, as it must"; \
 	  else \
-	    echo "handoff: the check did not fail on both bad inputs (exit $$status)"; exit 1; \
+	    echo "handoff: the check did not fail on all three bad inputs (exit $$status)"; exit 1; \
 	  fi
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/handoff/gds.py $(HANDOFF_SLICE)/6_final.gds $(HANDOFF_OTHER_GDS) \
 	  $(HANDOFF_WORK)/fault/rem_slice.gds > $(HANDOFF_WORK)/fault/gds.log 2>&1; \

@@ -60,6 +60,7 @@ parser.add_argument("--jobs", type=int, default=3)
 parser.add_argument("--only", action="append", default=[], help="LEVEL.MODE.CORNER")
 parser.add_argument("--written", action="append", default=[], help="LEVEL.MODE.CORNER=SDC, in place of the written file")
 parser.add_argument("--library", action="append", default=[], help="LEVEL.CORNER=LIB, in place of the written model")
+parser.add_argument("--lef", action="append", default=[], help="LEVEL=LEF, in place of the written abstract")
 parser.add_argument("--report", help="file that takes a copy of the output")
 args = parser.parse_args()
 
@@ -83,6 +84,7 @@ if args.report:
 os.makedirs(args.work, exist_ok=True)
 replaced = dict(item.split("=", 1) for item in args.written)
 models = dict(item.split("=", 1) for item in args.library)
+abstracts = dict(item.split("=", 1) for item in args.lef)
 odb = {"rem_cluster": args.cluster_odb, "rem_slice": args.slice_odb}
 
 # List the cases
@@ -212,7 +214,7 @@ for level in ("rem_cluster", "rem_slice"):
                 ports.add(name)
         elif line.strip() and ports:
             break
-    with open(os.path.join(args.handoff, "lef", f"{level}.lef")) as file:
+    with open(abstracts.get(level, os.path.join(args.handoff, "lef", f"{level}.lef"))) as file:
         pins = set(re.findall(r"^\s*PIN\s+(\S+)", file.read(), re.M))
     supplies = {"VDD", "VSS"}
     if not ports or pins - supplies != ports or not supplies <= pins:
