@@ -343,13 +343,14 @@ in both directions and have no hold check.
 
 In functional mode, setup from the core scan inputs is not timed, because
 with ``scan_en`` low they reach only SI pins that their scan flops deselect.
-The flat timing check confirms that on the routed netlists of both levels.
+The flat timing check confirms that on the routed netlists of both levels
+(slice-30e with cluster-20).
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are active low, asserted asynchronously, and may be
-applied alone, together or in any order. Each is released through its own
+applied alone or together. Each is released through its own
 synchronizer, so its clock must run for the release to take effect. No port
 accepts a transfer while the logic behind it is in reset, so the chip need
 not hold the payload or the APB master quiet during a reset.
@@ -484,10 +485,13 @@ estimate.
 Placement on the chip
 ---------------------
 
-Place every slice unmirrored (R0), with its origin on the bump grid so that
-the bump centres fall where the IR analysis put them (see `Power`_). A
-mirrored or rotated slice moves the pads against its M8 and M9 straps, and
-its IR drop has not been analysed. Keep a halo of 1.08 um on every side,
+You may place a slice in R0, MX, MY or R180. Never rotate it by 90
+degrees, which would turn its pins and its M8 and M9 straps against the
+layers' routing directions. In every orientation the chip's bumps must land
+on the pad positions given in `Power`_, counted in the slice's own
+coordinates, because the IR analysis assumed them there. The straps and the
+pads then mirror together, and the drop is the one analysed. A slice placed
+off that bump grid has not been analysed. Keep a halo of 1.08 um on every side,
 the same that the slice keeps around its own macros, so that no chip row
 abuts its pins. The channels between slices must carry the payload bus into
 the west edge, the report bus out of the east edge, APB from the north and
@@ -497,8 +501,9 @@ M8 and M9 over the slice are its own supply grid: 2.0 um straps with 2.0 um
 gaps, ``VDD`` and ``VSS`` alternating, horizontal on M8 and vertical on M9.
 The chip routes no signal over a slice on any layer, and the abstract blocks
 M1 to M9 over the whole outline. The chip reaches the slice's supply only
-through the bumps on the M9 straps, or by continuing its own M8 and M9
-straps onto the slice's at the same pitch and offset.
+through the bumps on the M9 straps, or by joining its own M9 straps to the
+slice's supply pins at the north and south edges, at the same 8.0 um pitch
+and offset.
 
 Kit update
 ----------
@@ -524,9 +529,8 @@ Estimates
 
 The SRAM macros have a typical timing view only, which every corner reads
 under a 10% derate. Every figure that rests on a path through an SRAM is
-therefore an estimate: the slack of those paths at SS and FF, the arcs of the
-Liberty models that pass through an SRAM, and the clock insertion at the
-SRAM clock pins. The IR-drop figures rest on the 4 mW SRAM estimate. The
+therefore an estimate: the slack of those paths at SS and FF, and the arcs of
+the Liberty models that pass through an SRAM. The IR-drop figures rest on the 4 mW SRAM estimate. The
 partitions at the top are timed through their views, which hold the
 partition's own derates in their input constraints, and the top's
 constraints derate their output arcs by 0.87 and 1.075.
