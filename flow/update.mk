@@ -26,7 +26,10 @@ CLUSTER_UPDATE_LOG     = $(CURDIR)/$(CLUSTER_WORK)/logs/asap7/rem_cluster/update
 
 cluster-update: kit-update
 	test -f $(CLUSTER_ECO_RESULTS)/6_final.odb || $(MAKE) --no-print-directory cluster-eco
+	UPDATE_SOURCE_ODB=$(CURDIR)/$(CLUSTER_ECO_RESULTS)/6_final.odb UPDATE_SOURCE_SPEF=$(CURDIR)/$(CLUSTER_UPDATE_RESULTS)/update_source.spef \
+	  $(CLUSTER_FLOW) $(UPDATE_KIT_ARGS) FLOW_VARIANT=update run RUN_SCRIPT=$(CURDIR)/flow/common/update_extract.tcl RUN_LOG_NAME_STEM=5_3_update_extract
 	UPDATE_SOURCE_ODB=$(CURDIR)/$(CLUSTER_ECO_RESULTS)/6_final.odb UPDATE_SOURCE_SDC=$(CURDIR)/$(CLUSTER_ECO_RESULTS)/6_1_fill.sdc \
+	UPDATE_SOURCE_SPEF=$(CURDIR)/$(CLUSTER_UPDATE_RESULTS)/update_source.spef \
 	UPDATE_SDC=$(CURDIR)/flow/rem_cluster/constraints/rem_cluster.func.sdc \
 	UPDATE_SETUP_TARGET=$(UPDATE_SETUP_TARGET) UPDATE_HOLD_FLOOR=$(UPDATE_HOLD_FLOOR) \
 	UPDATE_HOLD_MARGIN=$(UPDATE_HOLD_MARGIN) UPDATE_MAX_SWAPS=$(UPDATE_MAX_SWAPS) UPDATE_LOG=$(CLUSTER_UPDATE_LOG) \
@@ -34,6 +37,7 @@ cluster-update: kit-update
 	  bash flow/common/eco_attempts.sh $(CLUSTER_UPDATE_LOG) \
 	  $(CLUSTER_FLOW) $(UPDATE_KIT_ARGS) FLOW_VARIANT=update run RUN_SCRIPT=$(CURDIR)/flow/rem_cluster/update.tcl RUN_LOG_NAME_STEM=5_4_update
 	$(CLUSTER_FLOW) $(UPDATE_KIT_ARGS) FLOW_VARIANT=update do-6_report do-gds
+	rm -rf $(UPDATE_VIEWS)
 
 # Typical corner of the last round, timed on its own
 cluster-update-typical:
@@ -66,7 +70,10 @@ SLICE_UPDATE_RESULTS  = $(SLICE_WORK)/results/asap7/rem_slice/update
 
 # One round: $(1) source results, $(2) variant
 define slice_update_round
+	UPDATE_SOURCE_ODB=$(CURDIR)/$(1)/6_final.odb UPDATE_SOURCE_SPEF=$(CURDIR)/$(SLICE_WORK)/results/asap7/rem_slice/$(2)/update_source.spef \
+	  $(SLICE_UPDATE_FLOW) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/update_extract.tcl RUN_LOG_NAME_STEM=5_3_update_extract
 	UPDATE_SOURCE_ODB=$(CURDIR)/$(1)/6_final.odb UPDATE_SOURCE_SDC=$(CURDIR)/$(1)/6_1_fill.sdc \
+	UPDATE_SOURCE_SPEF=$(CURDIR)/$(SLICE_WORK)/results/asap7/rem_slice/$(2)/update_source.spef \
 	UPDATE_SDC=$(CURDIR)/constraints/rem_slice.func.sdc UPDATE_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) \
 	UPDATE_SETUP_TARGET=$(UPDATE_SETUP_TARGET) UPDATE_HOLD_FLOOR=$(UPDATE_HOLD_FLOOR) \
 	UPDATE_HOLD_MARGIN=$(UPDATE_HOLD_MARGIN) UPDATE_MAX_SWAPS=$(UPDATE_MAX_SWAPS) \

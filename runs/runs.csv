@@ -59,3 +59,4 @@ slice-30e1,rem_slice,192,hierarchical,repair round one (routed),44574,6445.1,81,
 slice-30e,rem_slice,192,hierarchical,sign-off,44574,6445.4,81,62315,82,8.9,0.0,5.7,0,0,slice-eco on slice-30e1: 0 hold buffers; 3 buffers upsized on the path into u_cluster0/scan_in[2] and one swap to LVT on scan_out[3]; 15 nets rerouted to 0 violations in 8 min 43 s; whole top in 1 h 49 min; signoff run --record (-j 11): SIGNOFF PASS with 29 passed in 32 min (setup +8.9 ps and hold +5.7 ps at every corner and mode; IR drop 1.47% VDD and 1.41% VSS; clock slew 50.9 ps; drc and lvs pass); flat timing +4.0 ps setup and +5.7 ps hold; scan shift through all 20 chains; idle power 8.88% of full load; SLVT 17.50%
 cluster-21,rem_cluster,192,flat,sign-off,45138,6172.2,53.99,7665.3,66.1,6.3,0.0,8.4,0,0,make signoff in a clean clone of 9200e58 (partition step 1 h 25 min; detailed route 1 h 3 min on 14 threads beside other jobs); views byte for byte those of cluster-20; signoff run (-j 8): SIGNOFF PASS with 28 passed in 24 min and its 21 recorded figures equal
 slice-31,rem_slice,192,hierarchical,sign-off,44574,6445.4,81,62315,82,8.9,0.0,5.7,0,0,make signoff in the same clone (top step 1 h 56 min; detailed route 57 min on 12 threads); routing report, both repair rounds' logs and final netlist equal to slice-30e; signoff run (-j 8): SIGNOFF PASS with 30 passed in 43 min and its 24 recorded figures equal; own checks and fault runs pass (signoff_all 0 of 11 not passed); whole make signoff 5 h 28 min with exit 0
+cluster-22,rem_cluster,192,flat,kit update sign-off,45138,6172.2,53.99,7665.3,66.1,15.2,0.0,10.0,0,0,make cluster-update NUM_CORES=8 on cluster-20 with the updated kit (M1 to M7 capacitance x1.10): -16.5 ps at 12 endpoints before repair; 10 threshold swaps for setup and 1 for slew, same footprint only, no net rerouted; cells added 0 removed 0 resized 11; signoff run -j 6 --record signoff/rem_cluster_update.toml: SIGNOFF PASS with 29 passed in 38 min (hold +10.0 ps FF; clock slew 54.9 ps; port skew 39.5 ps; IR 0.51%); attempts cluster-22a to 22d in runs/cluster_11_kit_update.rst

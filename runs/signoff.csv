@@ -18,6 +18,25 @@ rem_cluster,setup_slack_ns,0.00629
 rem_cluster,synth_cells,45138
 rem_cluster,timed_endpoints,36150
 rem_cluster,wire_length_um,286425
+rem_cluster_update,bench_cycles,42309
+rem_cluster_update,bench_full_end_ns,40677
+rem_cluster_update,bench_full_start_ns,25224
+rem_cluster_update,bench_idle_end_ns,41788
+rem_cluster_update,bench_idle_start_ns,40788
+rem_cluster_update,bench_report_latency_cycles,11
+rem_cluster_update,bench_throughput_mbps,7998
+rem_cluster_update,cell_area_um2,7665.35
+rem_cluster_update,core_area_um2,12778.1
+rem_cluster_update,die_area_um2,13325.4
+rem_cluster_update,excepted_endpoints,0
+rem_cluster_update,exceptions,2
+rem_cluster_update,hold_slack_ns,0.01001
+rem_cluster_update,period_ns,1
+rem_cluster_update,power_mw,19.1992
+rem_cluster_update,setup_slack_ns,0.01523
+rem_cluster_update,synth_cells,45138
+rem_cluster_update,timed_endpoints,36150
+rem_cluster_update,wire_length_um,286425
 rem_slice,bench_cycles,42309
 rem_slice,bench_first_group_mbps,8000
 rem_slice,bench_full_end_ns,40677

@@ -104,14 +104,12 @@ proc update_swap_banned {block banned} {
   return $changed
 }
 
-# Extract the routed wires with the updated rules and read them at each corner
-proc update_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# Read the routed wires' parasitics, extracted with the updated rules, at each corner
+proc update_read_spef {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
-  puts "update: parasitics extracted with $::env(RCX_RULES) into $spef"
+  puts "update: parasitics from $spef"
 }
 
 # Report the worst slack of each check and the electrical violations
@@ -220,4 +218,48 @@ proc update_slvt_share {block} {
   if {$share > 35.0} {
     error "update: SLVT share over 35%"
   }
+}
+
+# Buffer long wires into output ports on setup paths below the target
+# A path into a port whose last wire alone takes more than wire_limit ps gets
+# a buffer halfway along that wire, on the driver's side, so that the port
+# keeps its net. The new net has no parasitics until the next extraction, so
+# the repair is judged on the following round's.
+proc update_split_output_wires {block target wire_limit master_name prefix} {
+  set master [[ord::get_db] findMaster $master_name]
+  set buffers {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $target \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    if {![get_property $endpoint is_port]} {
+      continue
+    }
+    set points [get_property $path_end points]
+    set port_point [lindex $points end]
+    set driver_point [lindex $points end-1]
+    set wire [expr {[get_property $port_point arrival] - [get_property $driver_point arrival]}]
+    if {$wire < $wire_limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_property $driver_point pin]]
+    set bterm [$block findBTerm [get_full_name $endpoint]]
+    set driver_box [[$iterm getInst] getBBox]
+    set port_box [$bterm getBBox]
+    set x [expr {([$driver_box xMin] + [$driver_box xMax] + [$port_box xMin] + [$port_box xMax]) / 4}]
+    set y [expr {([$driver_box yMin] + [$driver_box yMax] + [$port_box yMin] + [$port_box yMax]) / 4}]
+    set name ${prefix}_[llength $buffers]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [$iterm getNet]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $new_net
+    [$buffer findITerm A] connect $new_net
+    [$buffer findITerm Y] connect $net
+    puts [format "update: %s at %.1f ps, its last wire %.1f ps, split by %s %s" [get_full_name $endpoint] \
+      [get_property $path_end slack] $wire $name $master_name]
+    lappend buffers $buffer
+  }
+  return $buffers
 }

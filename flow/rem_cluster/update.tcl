@@ -28,9 +28,8 @@ source [file join $common eco_setup.tcl]
 source [file join $common eco_route.tcl]
 
 # Swap thresholds only, which keeps every wire
-# Rerouting a resized cell's nets on this partition left the router with
-# 639,691 violations a third of the way through its first pass, where the
-# thresholds alone meet the target.
+# The thresholds alone bring the partition's slow setup from -16.5 to
+# +13.2 ps, so no net needs routing again.
 update_exclude_banned $banned $::env(UPDATE_SAME_FOOTPRINT)
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -38,8 +37,8 @@ source [file join [file dirname [info script]] pre_global_route.tcl]
 global_route -start_incremental
 set changed [update_swap_banned $block $banned]
 
-# Extract the routed wires with the updated rules
-update_extract $::env(RESULTS_DIR)/update_source.spef
+# Read the routed wires, extracted with the updated rules
+update_read_spef $::env(UPDATE_SOURCE_SPEF)
 update_report "before"
 
 # Repair slew and capacitance
@@ -72,7 +71,9 @@ update_slvt_share $block
 
 # Legalize and reroute the cells whose footprint changed
 # A swap to another threshold voltage keeps the cell's layout apart from its
-# implant, so its wires stand as they are.
+# implant, so its wires stand as they are. The incremental global route is
+# then left open: ending it marks the swapped cells' nets for routing again
+# and takes their wires, which left 40 nets open in the partition.
 foreach entry $resized {
   lassign $entry name new_footprint
   if {$new_footprint} {
@@ -85,7 +86,6 @@ if {[llength $changed]} {
   eco_legalize $block $changed
   eco_reroute $block $changed {} $::env(UPDATE_LOG)
 } else {
-  global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
   global_connect
 }

@@ -54,8 +54,8 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set changed [update_swap_banned $block $banned]
 
-# Extract the routed wires with the updated rules
-update_extract $::env(RESULTS_DIR)/update_source.spef
+# Read the routed wires, extracted with the updated rules
+update_read_spef $::env(UPDATE_SOURCE_SPEF)
 update_report "before"
 
 # Repair slew and capacitance
@@ -86,6 +86,10 @@ set resized [concat $resized [eco_setup_swap slow $::env(UPDATE_SETUP_TARGET) $:
 update_report "after the swaps"
 update_slvt_share $block
 
+# Buffer the long wires into output ports that stay below the target
+set variant [file tail $::env(RESULTS_DIR)]
+set port_buffers [update_split_output_wires $block $::env(UPDATE_SETUP_TARGET) 40 BUFx12f_ASAP7_75t_L ${variant}_port_buffer]
+
 # Split the clock nets with a sink slower than the target at the slow corner
 source [file join [file dirname [info script]] clock_split.tcl]
 lassign [slice_split_clock_nets $block $::env(UPDATE_CLOCK_SLEW) update_clock_split] split_insts split_nets
@@ -97,13 +101,12 @@ foreach entry $resized {
     lappend changed [sta::sta_to_db_inst [get_cells $name]]
   }
 }
-set changed [concat $changed $hold_buffers $split_insts]
-puts "update: [llength $resized] cells swapped or resized, [llength $hold_buffers] hold buffers and [llength $split_insts] clock buffers added, [llength $changed] cells to legalize and reroute"
+set changed [concat $changed $hold_buffers $port_buffers $split_insts]
+puts "update: [llength $resized] cells swapped or resized, [llength $hold_buffers] hold buffers, [llength $port_buffers] port buffers and [llength $split_insts] clock buffers added, [llength $changed] cells to legalize and reroute"
 if {[llength $changed] || [llength $split_nets]} {
   eco_legalize $block $changed
   eco_reroute $block $changed $split_nets $::env(UPDATE_LOG)
 } else {
-  global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
   global_connect
 }
