@@ -236,3 +236,64 @@ its freeze. R14 and R18 were already handled and needed only their tests.
        cell of its group, and the write clears the cell's state.
      - ``config``: cell 16 of ``ab`` rewritten to ``x`` between the ``a``
        and the ``b``, with no report
+   * - R19
+     - The frozen databases would be judged on the updated kit. Run on the
+       new parasitics, flat setup at +4.0 ps is gone on a stage with about
+       45 um of wire, and the banned-cell check was expected to fail on SLVT
+       flip-flops placed by repair, so ``make signoff`` could never pass.
+     - high
+     - Each database is checked on its own kit: the frozen ones on the
+       installed kit with their own parasitics, the kit update's on the
+       updated kit with theirs. The banned-cell check binds on the kit
+       update's netlists only. On the frozen netlists it prints the work
+       list, which is empty: they hold no banned master.
+     - ``make signoff`` (frozen checks on the installed kit, kit-update
+       checks on the updated kit); ``scripts/check_banned.py`` on both
+       levels' netlists
+   * - R20
+     - The generated RC never reaches the flow. The flow reads the layer RC
+       from ``LAYER_PARASITICS_FILE`` and extracts with ``RCX_RULES``, which
+       the platform sets after the design's configuration, and the frozen
+       repair scripts and view writer source the kit's ``setRC.tcl`` by path.
+       The partition's views would carry the stock capacitance.
+     - high
+     - Every kit-update stage passes both variables on its make command
+       line, every kit-update script loads the generated layer RC (the view
+       writer through ``PLATFORM_DIR``), the views are written from a SPEF
+       extracted with the new rules, and each log prints ``report_layer_rc``
+       and stops unless M2 reads 2.02996E-01.
+     - Each kit-update log's layer RC lines, and the stop on a run given the
+       kit's own file (1.84542E-01, cluster-22)
+   * - R21
+     - "Freeze commit" named the wrong baseline. The records called
+       ``08d005c`` the frozen RTL, but the signed-off pair comes from later
+       RTL with 8,780 flip-flops a partition against 8,344, so a proof
+       against ``08d005c`` fails on those registers.
+     - high
+     - The commit whose clean ``make signoff`` passed, ``9200e58``, is tagged
+       ``frozen`` and named the frozen design in the specification, the
+       README and the run records. Its RTL and synthesized netlists are what
+       the kit update is proved against.
+     - ``equiv`` and ``rtl`` of ``signoff/rem_cluster_update.toml`` and
+       ``signoff/rem_slice_update.toml``
+   * - R22
+     - Hold repaired at the fast corner only. At this top the slow corner
+       has been the worst for hold at the partition boundary (-12.8 ps at SS
+       against -9.0 ps at FF on slice-28), and the update rewrites the
+       partition views and adds capacitance to the partition clock net.
+     - high
+     - Hold is repaired with the slow and fast corners loaded together on
+       the kit update's partition views, and the typical corner is checked
+       on the last round's extraction.
+     - Sign-off of ``signoff/rem_slice_update.toml``, hold at every corner
+       and mode
+   * - R23
+     - Sign-off runs side by side break the top's levels check, which needs
+       the partition's whole run to have passed on the same GDS, and six
+       hours were not shown for ``make signoff``.
+     - medium
+     - The top's kit-update configuration names the report of the
+       partition's kit-update run, so that run must pass first. The
+       schedule is given from measured lane times, and the bad-input
+       demonstrations of the own checks run under a target of their own.
+     - ``make signoff`` from a clean checkout, timed per lane

@@ -679,12 +679,20 @@ The top's own 15,000 cells need about 2,100 um² at the same average cell areas
 as the partitions, which is about a fifth of the spine outside the banks, so
 the spine width is set by the banks and not by the logic.
 
-RTL freeze
-~~~~~~~~~~
+Freeze
+~~~~~~
 
-The RTL is frozen at commit ``08d005c``. The outlines at the freeze are the
-partition's 69.984 um x 174.960 um (12,244.4 um²) and the die's 203.634 um x
-370.710 um (75,489.2 um²).
+The frozen design is commit ``9200e58`` (tag ``frozen``), whose clean
+``make signoff`` passed at both levels (runs cluster-21 and slice-31). Its RTL
+is the frozen RTL that the kit update's netlists are proved against, and its
+synthesized netlists are the ones that their equivalence checks read. Its
+outlines are the partition's 73.008 um x 182.520 um (13,325.4 um²) and the
+die's 209.682 um x 385.830 um (80,901.6 um²).
+
+The RTL was first frozen at commit ``08d005c``, with the partition at
+69.984 um x 174.960 um and the die at 203.634 um x 370.710 um. The changes
+made after that freeze are listed with their failing runs in the run records,
+and they raised each partition from 8,344 to 8,780 flip-flops.
 
 Pins, layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -783,24 +791,73 @@ timing of the partition is known.
 Kit update
 ----------
 
-After sign-off the kit update bans every cell below unit drive (every ``xp``
-variant) in all three Vt flavors and every SLVT flip-flop. It also raises the
-wire capacitance per unit length by 10% on M1 to M7, with resistance
-unchanged, in both the layer RC and the extraction.
+After sign-off the kit update bans every cell below unit drive in all three
+Vt flavors and every SLVT flip-flop. It also raises the wire capacitance per
+unit length by 10% on M1 to M7, with resistance unchanged, in both the layer
+RC and the extraction rules.
 
 The frozen design is built so that the update fits in place. Its flow names
 LVT first, so flip-flops and clock buffers are LVT, leaves the cells below
 unit drive unused, and keeps the final placement density near 70% so that
-resized cells find room. SLVT stays at
-most 35% of cells in both databases.
+resized cells find room. SLVT stays at most 35% of cells in both databases.
 
 The frozen design's RTL and scripts stay as they are, so ``make`` still
-rebuilds the frozen database. The update is applied by an ECO script on the
-routed frozen database, and any RTL or test change is a patch in ``eco/`` that
-``make`` applies to a copy. The script makes run-time copies of the changed
-kit files under ``build/`` from the installed kit, replaces each banned cell by
-an allowed cell of the same function, repairs timing and routes again. The
-outline, the pins and the macro placement stay fixed. The script reports the
-instances added, removed and resized. The ECO database has its own sign-off
-configuration with the same limits, and its netlist must hold no banned cell
-and be equivalent to the frozen RTL.
+rebuilds the frozen databases. The update is a set of ECO scripts on the
+routed frozen databases, and any RTL or test change would be a patch in
+``eco/`` that ``make`` applies to a copy (none is needed). The outline, the
+pins and the macro placement stay fixed, and the ECO database of each level
+has its own sign-off configuration with the same limits.
+
+The updated kit
+~~~~~~~~~~~~~~~
+
+``make kit-update`` runs ``scripts/kit_update.py`` against the installed kit
+and writes its results under ``build/kit_update/``. It stops on any line of
+the kit's files that it does not recognize.
+
+.. list-table:: Kit update
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change
+   * - ``setRC.tcl``
+     - ``-capacitance`` of each ``set_layer_rc`` on M1 to M7, and of the
+       signal and clock ``set_wire_rc`` averages, times 1.10; resistance, M8,
+       M9 and the vias unchanged (M2 reads 2.02996E-01 fF/um)
+   * - ``rcx_patterns.rules``
+     - the coupling and ground capacitance of every row of the Metal 1 to 7
+       tables times 1.10; resistance tables and Metal 8 to 10 unchanged
+   * - ``banned_cells.txt``
+     - every master of the LVT, RVT and SLVT Liberty whose name carries an
+       ``xp`` size and which has an output pin (183), and every SLVT
+       flip-flop of the DFF and SDF families, set/reset and multi-bit ones
+       included (26)
+
+Fill, decap and tap cells have no output pin and are not in the Liberty, so
+``FILLERxp5`` still fills single sites. Clock gates and latches are not
+flip-flops: the SLVT ``ICG``, ``DHL`` and ``DLL`` cells stay allowed. The
+design holds no SLVT clock gate or latch, since its clock gates are
+``ICGx1_ASAP7_75t_R`` and its only other sequential cells are the LVT scan
+flip-flops and four ``DFFASRHQNx1_ASAP7_75t_L``.
+
+The ECO
+~~~~~~~
+
+Each level's ECO reads its frozen final database, removes the fill, swaps
+every banned instance for its allowed twin of the same footprint and name
+(an SLVT flip-flop to LVT, a cell below unit drive to the unit size), and
+extracts the routed wires with the updated rules. It then repairs slew and
+capacitance, setup at the slow corner and hold with the slow and fast corners
+loaded together, under the frozen flow's dont-use list and the banned cells,
+preferring a faster Vt of the same footprint, then a larger size, then a
+buffer. The core scan inputs' setup is timed as the sign-off modes time it.
+Changed nets are routed again, and the final report extracts with the updated
+rules. Every ECO stage passes ``LAYER_PARASITICS_FILE`` and ``RCX_RULES`` on
+its make command line, and stops unless M2 reads the updated capacitance.
+
+The frozen netlists hold no banned master, so the ECO swaps none, and its
+work is timing repair on the higher capacitance. The partition's views for
+the top are written from the ECO partition's own SPEF, one corner a session,
+with its pins unchanged. The top takes those views and the ECO partition's
+GDS, and its sign-off starts only after the ECO partition's run has passed.
