@@ -25,6 +25,16 @@ read_sdc $undriven
 file delete $undriven
 puts "handoff: read $::env(HANDOFF_SDC) without its $dropped set_driving_cell lines"
 
-# Write the model
+# Write the model and say where it came from
 write_timing_model -library_name ${level}_$corner $out
+set file [open $out]
+set text [read $file]
+close $file
+set origin "Written by flow/handoff/write_liberty.tcl from [file tail $::env(HANDOFF_ODB)] and [file tail $::env(HANDOFF_SDC)]"
+if {![regsub {comment\s*:\s*"";} $text "comment : \"$origin\";" text]} {
+  error "handoff: no comment attribute in $out"
+}
+set file [open $out w]
+puts -nonewline $file $text
+close $file
 puts "handoff: wrote $out"
