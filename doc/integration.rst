@@ -518,11 +518,18 @@ The kit update raises the capacitance of M1 to M7 by a factor of 1.10 in both
 the layer RC and the extraction rules, with resistance, M8, M9 and the vias
 unchanged. It bans every logic cell below unit drive (every ``xp`` size) in
 LVT, RVT and SLVT, and every SLVT flip-flop. The frozen final netlists hold
-none of the banned cells (0 of 49,417 instances in cluster-20 and 0 of
-38,917 in slice-30e, by the banned-cell query on the kit script's list), so the ECO swaps no cell and only repairs timing on the
-new parasitics. The outline, the pins and the macro placement stay as they
-are. The views built with ``HANDOFF_FROM=eco`` are extracted with the updated
-rules, and ``scripts/`` then holds the ECO and kit scripts.
+none of the 209 banned masters (0 of 49,417 instances in cluster-20 and 0
+of 38,917 in slice-30e, by the banned-cell query on the kit script's list),
+so the ECO replaces no banned cell and only repairs the timing lost to the
+new capacitance. The partition's ECO is done (cluster-22,
+``runs/cluster_11_kit_update.rst``). Re-extracted with the updated rules,
+the frozen partition fell from +6.3 ps to -16.5 ps of setup at SS, and 11
+threshold swaps, with no cell added, removed or moved, brought it to a
+sign-off pass at +15.2 ps setup and +10.0 ps hold. The top's ECO and the
+views of both ECO databases are still to come. The outline, the pins and the
+macro placement stay as they are. The views built with ``HANDOFF_FROM=eco``
+are extracted with the updated rules, and ``scripts/`` then holds the ECO
+and kit scripts.
 
 Estimates
 ---------
