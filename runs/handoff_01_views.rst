@@ -154,10 +154,32 @@ have a single process corner.
    * - ``make handoff-check-fault``
      - fails on each of the four bad inputs, 1 min 4 s
 
+ECO partition
+-------------
+
+The partition's kit-update database (cluster-22) was there before the top's,
+so its views were written alone with ``HANDOFF_FROM=eco`` into
+``build/handoff-work/eco`` by naming the partition's files as make targets,
+and checked with ``--only`` at SS and FF in functional mode. The extraction
+with ``build/kit_update/setRC.tcl`` and ``rcx_patterns.rules`` reads M2 at
+2.03e-01 fF/um and equals the ECO's own ``update/6_final.spef`` apart from
+the date line. Both cases were equal in all three sessions:
+
+.. code-block:: text
+
+   case                 setup, sign-off  hold, sign-off  setup, written  hold, written  setup, sta  hold, sta  result
+   rem_cluster.func.SS  15.23            30.47           15.23           30.47          15.23       30.47      equal
+   rem_cluster.func.FF  197.43           10.01           197.43          10.01          197.43      10.01      equal
+
+The setup at SS and the hold at FF are cluster-22's sign-off figures
+(+15.2 ps and +10.0 ps).
+
 Not checked
 -----------
 
-* The ECO databases: ``make handoff`` has not run on them.
+* The top's ECO database, which is not built yet, and so ``make handoff``
+  from the ECO databases as a whole, with shift mode and TT of the ECO
+  partition.
 * The timing of the slice's Liberty against the netlist it models. It was
   only read and linked. Its arcs are nominal, since ``write_timing_model``
   leaves the derates out.

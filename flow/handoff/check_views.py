@@ -198,7 +198,7 @@ for level, corner in wrappers:
         say(f"{level} {corner}: {os.path.basename(library)} links under {found.group(1)} with {found.group(2)} timing arcs, worst setup {found.group(3)} ps at zero port delays")
 
 # Check that each abstract has exactly the netlist's ports and both supplies
-for level in ("rem_cluster", "rem_slice"):
+for level in sorted({case[1] for case in cases}):
     with open(os.path.join(args.handoff, "verilog", f"{level}.v")) as file:
         text = file.read(400000)
     start = text.find(f"module {level}")
