@@ -17,7 +17,7 @@ yet, and ``make handoff`` stopped at once with the missing files named:
 Constraints
 -----------
 
-The sign-off SDCs source the arrival helper of the installed ``signoff`` and
+The sign-off SDCs source ``/opt/signoff/sdc.tcl`` of the installed ``signoff`` and
 read the flow's switches ``SLICE_SCAN_FREE`` and ``CLUSTER_SCAN_FREE``. The
 timing check's scripts under ``build/signoff/NAME/timing`` show that sign-off
 leaves both switches unset, sets ``::clock_tree_built``, and reads one corner
