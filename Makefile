@@ -92,17 +92,24 @@ cluster-image:
 # rem_slice top level
 -include flow/rem_slice/rem_slice.mk
 
-# Both levels from a clean checkout to GDS, then the sign-off command and the
-# project's own checks on them. It takes several hours and is not part of CI.
-# The thread counts are those of the recorded runs (the partition on 14, the
-# top on 12): the detailed router gives the same result only at the same count.
+# Both levels, frozen and after the kit update, from a clean checkout to GDS,
+# then the sign-off command and the project's own checks on each database and
+# the hand-off views, in two lanes side by side (scripts/make_signoff.sh). It
+# takes several hours and is not part of CI. The thread counts are those of
+# the recorded runs (the frozen partition on 14, the frozen top on 12 and the
+# kit update's top on 8): the detailed router gives the same result only at
+# the same count.
 SIGNOFF_CLUSTER_CORES ?= 14
 SIGNOFF_SLICE_CORES   ?= 12
-.PHONY: signoff
+SIGNOFF_UPDATE_SLICE_CORES ?= 8
+.PHONY: signoff selftest
 signoff:
-	$(MAKE) --no-print-directory cluster-abstract NUM_CORES=$(SIGNOFF_CLUSTER_CORES)
-	$(MAKE) --no-print-directory slice-eco SLICE_CORES=$(SIGNOFF_SLICE_CORES)
-	bash scripts/signoff_all.sh
+	SIGNOFF_CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES) SIGNOFF_SLICE_CORES=$(SIGNOFF_SLICE_CORES) \
+	SIGNOFF_UPDATE_SLICE_CORES=$(SIGNOFF_UPDATE_SLICE_CORES) bash scripts/make_signoff.sh
+
+# Each own check seen to fail on a bad input, on copies of the built databases
+selftest:
+	bash scripts/selftest.sh
 
 # Checks run on every landing: bench and mutants at both levels, the
 # partition through global placement, early sign-off and the floorplan check

@@ -9,7 +9,7 @@ KIT_UPDATE      = build/kit_update
 UPDATE_KIT_ARGS = LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT_UPDATE)/setRC.tcl \
                   RCX_RULES=$(CURDIR)/$(KIT_UPDATE)/rcx_patterns.rules
 
-.PHONY: kit-update cluster-update cluster-update-typical slice-update-views slice-update1 slice-update slice-update-typical
+.PHONY: kit-update cluster-update cluster-update-typical slice-update-views slice-update1 slice-update2 slice-update slice-update-typical
 
 kit-update:
 	$(PYTHON_EXE) scripts/kit_update.py --out $(KIT_UPDATE)
@@ -61,11 +61,12 @@ slice-update-views:
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
-# rem_slice, in two rounds as the frozen repair stage: the first on the
-# frozen top, the second on the first's database and extracted wires
+# rem_slice, in three rounds: the first on the frozen top, each later one on
+# the round before's database and extracted wires
 SLICE_UPDATE_FLOW = $(SLICE_FLOW) $(UPDATE_KIT_ARGS) CLUSTER_VIEWS=$(CURDIR)/$(UPDATE_VIEWS) \
                     CLUSTER_GDS=$(CURDIR)/$(CLUSTER_UPDATE_RESULTS)/6_final.gds
 SLICE_UPDATE1_RESULTS = $(SLICE_WORK)/results/asap7/rem_slice/update1
+SLICE_UPDATE2_RESULTS = $(SLICE_WORK)/results/asap7/rem_slice/update2
 SLICE_UPDATE_RESULTS  = $(SLICE_WORK)/results/asap7/rem_slice/update
 
 # One round: $(1) source results, $(2) variant
@@ -88,8 +89,15 @@ slice-update1: kit-update
 	test -f $(UPDATE_VIEWS)/rem_cluster.lef || $(MAKE) --no-print-directory slice-update-views
 	$(call slice_update_round,$(SLICE_ECO_RESULTS),update1)
 
-slice-update: slice-update1
-	$(call slice_update_round,$(SLICE_UPDATE1_RESULTS),update)
+# Each round runs where its final database is missing, so that a later one
+# starts from the one before without running it again
+slice-update2:
+	test -f $(SLICE_UPDATE1_RESULTS)/6_final.gds || $(MAKE) --no-print-directory slice-update1
+	$(call slice_update_round,$(SLICE_UPDATE1_RESULTS),update2)
+
+slice-update:
+	test -f $(SLICE_UPDATE2_RESULTS)/6_final.gds || $(MAKE) --no-print-directory slice-update2
+	$(call slice_update_round,$(SLICE_UPDATE2_RESULTS),update)
 	$(MAKE) --no-print-directory slice-update-typical
 
 slice-update-typical:
@@ -97,3 +105,9 @@ slice-update-typical:
 	UPDATE_SCAN_SWITCH=SLICE_SCAN_FREE \
 	UPDATE_TYPICAL_EXTRA_LIBS="$(CURDIR)/$(UPDATE_VIEWS)/rem_cluster_typ.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(CURDIR)/views/fakeregfile_128x64.lib" \
 	  $(SLICE_UPDATE_FLOW) FLOW_VARIANT=update run RUN_SCRIPT=$(CURDIR)/flow/common/update_typical.tcl RUN_LOG_NAME_STEM=6_typical
+
+# Picture of the kit update's routed top, supply grid hidden
+.PHONY: slice-image-update
+slice-image-update:
+	SLICE_ODB=$(SLICE_UPDATE_RESULTS)/6_final.odb SLICE_IMAGE=doc/images/rem_slice_update.png \
+	  $(SLICE_UPDATE_FLOW) FLOW_VARIANT=update run RUN_SCRIPT=$(CURDIR)/flow/rem_slice/save_image.tcl RUN_LOG_NAME_STEM=image

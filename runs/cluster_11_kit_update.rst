@@ -40,7 +40,7 @@ and the hit queue's entry gates (``u_entry_gate.u_icg/ENA``).
 Fix
 ---
 
-Ten threshold swaps on the setup paths (five ``OA222x2``, three ``AO21x1``
+Ten threshold swaps on the setup paths (four ``OA222x2``, three ``AO21x1``
 and a ``NOR2x1`` from RVT to LVT, one ``AND2x4`` from LVT to SLVT, and the
 hold buffer ``hold2933`` from RVT to LVT) and one for the slew limit. The
 stage allows only swaps of the same footprint here, so no wire changes and
@@ -138,3 +138,12 @@ database's SPEF, one corner a session (``make slice-update-views``), and
 fall inside the top's partition derates (0.8771 early and 1.0720 late at
 the slow corner against 0.87 and 1.075). The abstract is byte for byte the
 frozen one.
+
+Note that this run's repair session read the partition's SDC before its
+SPEF, so the port budgets there counted from a reference register picked on
+a clock tree without wire parasitics. The partition's own ports have 600 ps
+of budget and sign-off passed with +117.7 ps at its outputs, so no miss came
+of it here, but at the top the same order hid a 12.8 ps setup miss
+(``runs/slice_24_kit_update.rst``). The stage now reads the SPEF first. This
+database was built by the stage as of commit ``85d997a``, before that change,
+and the next ``make signoff`` rebuilds it with the change.

@@ -10,6 +10,13 @@ update_layer_rc
 set block [ord::get_db_block]
 puts "update: $::env(UPDATE_SOURCE_ODB)"
 
+# Read the routed wires, extracted with the updated rules
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival, which it picks when it is read, so the wires come first. Read
+# without them, the top's budgets counted from another register and hid a
+# 12.8 ps setup miss that sign-off found at u_merge/u_output_gate.
+update_read_spef $::env(UPDATE_SOURCE_SPEF)
+
 # Time the functional mode as sign-off does
 # scan_en is held low, so the core scan inputs' setup is not timed at the
 # core clock. Shift-mode hold on the scan hops is checked by sign-off and
@@ -37,8 +44,6 @@ source [file join [file dirname [info script]] pre_global_route.tcl]
 global_route -start_incremental
 set changed [update_swap_banned $block $banned]
 
-# Read the routed wires, extracted with the updated rules
-update_read_spef $::env(UPDATE_SOURCE_SPEF)
 update_report "before"
 
 # Repair slew and capacitance

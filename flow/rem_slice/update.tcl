@@ -11,6 +11,13 @@ source [file join [file dirname [info script]] pre_final_report.tcl]
 set block [ord::get_db_block]
 puts "update: $::env(UPDATE_SOURCE_ODB)"
 
+# Read the routed wires, extracted with the updated rules
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival, which it picks when it is read, so the wires come first. Read
+# without them, the top's budgets counted from another register and hid a
+# 12.8 ps setup miss that sign-off found at u_merge/u_output_gate.
+update_read_spef $::env(UPDATE_SOURCE_SPEF)
+
 # Time both modes' hold and the functional mode's setup as sign-off does
 # scan_en stays free, so that the scan hops into SI are held at the core
 # clock as the shift mode's hold checks need. The core scan inputs' setup is
@@ -54,8 +61,6 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set changed [update_swap_banned $block $banned]
 
-# Read the routed wires, extracted with the updated rules
-update_read_spef $::env(UPDATE_SOURCE_SPEF)
 update_report "before"
 
 # Repair slew and capacitance
