@@ -212,7 +212,7 @@ main runs alone.
    * - ``group_hits``
      - Three end cells in every group of every cluster, one group of each cluster a round, from the last group to the first. The cells are class cells at positions *p*, *p* + 3 and *p* + 5 modulo 8, where *p* is the group number plus three times the cluster number, modulo 8. By the group number plus the cluster number modulo 3 they hold a suffix, a prefix and a report end, three ends without the suffix flag, or two suffix ends around a report end. Four byte values each hit two or three of the cells, so every cell is reported or dropped as the first or second of a pair or the third of a set, and a suffix end goes ahead of the other ends of its byte. Each byte hits at least two cells of the group under test, so the groups loaded in earlier rounds only count third hits. In groups 3, 7, 11, 15, 19 and 23, where the layout holds a suffix end, a prefix held from the group before meets it on the same byte. The suffix and prefix ends of a cluster share one counter entry with bounds of exactly 1, so a suffix request that trails a prefix request of its own byte loses its report. The bytes go once with idle cycles between them and once in one beat, and ``THIRD_HIT_DROPS`` of each cluster is checked at the end.
    * - ``group_sweep``
-     - The rounds of ``group_hits`` with eight end cells, one at every position, in every group of one column of every cluster (``+column=0`` to ``2``). Their roles cycle over suffix, prefix and report ends. Thirty byte values hit pairs, threes, fours and all eight cells, and a prefix held from the group before meets a suffix end in every group but the first.
+     - The rounds of ``group_hits`` with eight end cells, one at every position, in every group of one column of every cluster (``+column=0`` to ``2``). The prefix end sits at position *r*, the group number plus the cluster number modulo 8, suffix ends at *r* + 1, *r* + 3 and *r* + 6 and report ends elsewhere, all modulo 8. Thirty byte values hit pairs, threes, fours and all eight cells, each in a packet of its own behind a lead byte that hits the prefix end and the report end at *r* + 2, so every suffix end that is kept reports. A prefix held from the group before meets a suffix end in every group but the first.
    * - ``core_reset``, ``apb_reset``
      - Each reset alone, idle, in mid-traffic and during an access, and an access or beat in the first cycle after it.
    * - ``config``

@@ -773,25 +773,31 @@
              action_word(code, (cluster << 7) | SWEEP_ENTRY, 16'h1000 + 16'h100 * cluster + index));
   endfunction
 
-  // Load one group with class cells, slot k being a cell of class k. Eight slots take every position,
-  // and their roles cycle over suffix, prefix and report ends. Three slots take positions that rotate
-  // with the group and the cluster, and one of three layouts: a suffix, a prefix and a report end,
-  // three ends without the suffix flag, or two suffix ends around a report end. Returns the first
-  // suffix slot, or -1.
-  function automatic int load_sweep_group(int cluster, int group, int slots);
+  // Load one group with class cells, slot k being a cell of class k. Eight slots take every position:
+  // one prefix end at slot r (the group plus the cluster, modulo 8), suffix ends at r + 1, r + 3 and
+  // r + 6, and report ends elsewhere, so that a lead byte on the prefix and the report end at r + 2
+  // lets every later suffix end report. Three slots take positions that rotate with the group and
+  // the cluster, and one of three layouts: a suffix, a prefix and a report end, three ends without
+  // the suffix flag, or two suffix ends around a report end. Returns the first suffix slot, or -1,
+  // and the slots of the lead byte.
+  function automatic int load_sweep_group(int cluster, int group, int slots, output logic [7:0] lead_mask);
     int positions[$];
     int codes[$];
     int suffix_slot;
     int rotation;
     rotation = (group + cluster) % 3;
+    lead_mask = '0;
     if (slots == 8) begin
+      int prefix_slot;
+      prefix_slot = (group + cluster) % 8;
+      lead_mask = 8'(1 << prefix_slot) | 8'(1 << ((prefix_slot + 2) % 8));
       for (int j = 0; j < 8; j++) begin
+        int step;
+        step = (j + 8 - prefix_slot) % 8;
         positions.push_back(j);
-        case ((j + rotation) % 3)
-          0: codes.push_back(ACTION_SUFFIX);
-          1: codes.push_back(ACTION_PREFIX);
-          default: codes.push_back(ACTION_REPORT);
-        endcase
+        if (step == 0) codes.push_back(ACTION_PREFIX);
+        else if (step == 1 || step == 3 || step == 6) codes.push_back(ACTION_SUFFIX);
+        else codes.push_back(ACTION_REPORT);
       end
     end else begin
       int first;
@@ -830,6 +836,7 @@
     for (int c = 0; c < CLUSTERS; c++) begin
       foreach (masks[m]) do_write(class_addr(c, values[m]), 32'(masks[m]));
       do_write(class_addr(c, "h"), 32'h0);
+      if (slots == 8) do_write(class_addr(c, "l"), 32'h0);
       do_write(bounds_addr(c, SWEEP_ENTRY), bounds_word(1, 1));
     end
 
@@ -845,7 +852,9 @@
       // Load the group, and a held prefix just ahead of it whose byte also hits its first suffix end
       for (int c = 0; c < CLUSTERS; c++) begin
         int suffix_slot;
-        suffix_slot = load_sweep_group(c, group, slots);
+        logic [7:0] lead_mask;
+        suffix_slot = load_sweep_group(c, group, slots, lead_mask);
+        if (slots == 8) do_write(class_addr(c, "l"), 32'(lead_mask));
         if (held && suffix_slot >= 0) begin
           do_write(cell_addr(c, 8 * group - 1), cell_word("h", 0, QUANT_ONE, 1, 1, 1, 0, 1));
           do_write(action_addr(c, 8 * group - 1),
@@ -854,12 +863,17 @@
         end
       end
 
-      // Send the patterns one byte at a time, so the hits of a byte leave before the next one arrives
+      // Send the patterns one byte at a time, so the hits of a byte leave before the next one arrives.
+      // With eight slots each pattern follows the lead byte in a packet of its own.
       if (pattern_text.len() > 0) begin
         send_text(pattern_text, flow + 2 * r, MODE_SINGLE, 10);
       end else begin
-        foreach (values[m]) payload.push_back(values[m]);
-        send_bytes(payload, flow + 2 * r, MODE_SINGLE, 10);
+        foreach (values[m]) begin
+          payload.delete();
+          payload.push_back("l");
+          payload.push_back(values[m]);
+          send_bytes(payload, flow + 2 * r, MODE_SINGLE, 10);
+        end
       end
 
       // Send four h. From the third one on, a suffix pairs with the newest prefix only if its request
