@@ -10,7 +10,7 @@ KIT_UPDATE="${KIT_UPDATE:-build/kit_update}"
 POWER_JOBS="${POWER_JOBS:-3}"
 
 usage() {
-  echo "usage: scripts/own_checks.sh frozen|update [partition|top|signoff|all|summary [GROUP]]" >&2
+  echo "usage: scripts/own_checks.sh frozen|update [partition|top|signoff|all|CHECK|summary [GROUP|CHECK]]" >&2
   exit 2
 }
 
@@ -43,7 +43,11 @@ case "$SHOWN" in
   top) NAMES=("${TOP_CHECKS[@]}") ;;
   signoff) NAMES=("${SIGNOFF_CHECKS[@]}") ;;
   all) NAMES=("${ALL_CHECKS[@]}") ;;
-  *) usage ;;
+  *)
+    # One check by its name, such as flat_timing
+    [[ " ${ALL_CHECKS[*]} " == *" $SHOWN "* ]] || usage
+    NAMES=("$SHOWN")
+    ;;
 esac
 
 results() {
