@@ -139,3 +139,56 @@ Changes
 The typical corner on the final extraction (``make slice-update-typical``)
 reads +125.8 ps setup, +12.5 ps hold and a 53.9 ps worst clock sink
 transition. SLVT is 17.51% of the logic cells.
+
+Sign-off
+--------
+
+``signoff run -j 10 signoff/rem_slice_update.toml --record`` on slice-32 gave
+``SIGNOFF PASS`` with 30 passed in 44 min. It takes cluster-22's LEF, GDS and
+Liberty, and its levels check reads cluster-22's passed run
+(``build/signoff/rem_cluster_update/report.json says PASS``). The ``[frozen]``
+check holds logic, pins and outline with 0 changes and counts 4 cells added,
+0 removed, 13 resized, 1 moved and 70 nets rerouted. ``equiv`` and ``rtl``
+prove the netlist against the frozen synthesized netlist and RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - Frozen (slice-30e)
+     - Kit update (slice-32)
+   * - Setup, func, SS, TT and FF
+     - +8.9, +118.2 and +166.0 ps
+     - +5.5, +125.8 and +173.6 ps
+   * - Hold, SS, TT and FF (both modes)
+     - +24.1, +11.1 and +5.7 ps
+     - +24.4, +12.5 and +6.7 ps
+   * - Setup, shift, SS
+     - +639.3 ps
+     - +622.5 ps
+   * - Worst slew (SS and FF)
+     - under 320 ps
+     - 318.6 and 319.5 ps
+   * - Clock slew (TT)
+     - 50.9 ps
+     - 53.9 ps
+   * - Port skew (SS)
+     - 41.5 ps
+     - 42.4 ps
+   * - IR drop, VDD and VSS
+     - 1.47% and 1.41%
+     - 1.47% and 1.41%
+   * - Wire capacitance (SS)
+     - 70.34 pF
+     - 77.36 pF
+   * - Power (workload, TT)
+     - 146.5 mW
+     - 146.8 mW
+   * - Cell area
+     - 6,280.5 um²
+     - 6,281.2 um²
+
+The worst slew is 0.5 ps under its limit at the fast corner, on a bank's
+internal net (``g_bank[0].u_bank/_2124_/A``). It is the thinnest margin of
+the kit update at the top.
