@@ -293,10 +293,10 @@ Not run
   run had ended. It was not repeated after ``report.json`` appeared, since
   the files it read had not changed.
 - ``scripts/signoff_all.sh`` was changed (a set and a level as arguments,
-  the fault lane removed) but not run, because it starts sign-off runs.
+  the fault lane removed) but not run here, because it starts sign-off
+  runs.
   Its usage errors were seen (exit 2 on an unknown set or level).
-- ``make selftest`` does not exist yet, and the whole of
-  ``scripts/selftest.sh`` was not run. The six earlier fault cases were not
+- ``make selftest`` (the whole of ``scripts/selftest.sh``) was not run. The six earlier fault cases were not
   run again, and their records stand.
 - No change to the Makefile, README or ``tests/faults/`` was made, so the
   three new fault cases live in ``scripts/selftest.sh`` itself.
