@@ -111,6 +111,14 @@ signoff:
 selftest:
 	bash scripts/selftest.sh
 
+# The own checks of one database set, with a verdict each under build/checks/SET/
+.PHONY: checks-frozen checks-update
+checks-frozen:
+	bash scripts/own_checks.sh frozen
+
+checks-update:
+	bash scripts/own_checks.sh update
+
 # Checks run on every landing: bench and mutants at both levels, the
 # partition through global placement, early sign-off and the floorplan check
 .PHONY: ci

@@ -9,7 +9,7 @@ KIT_UPDATE      = build/kit_update
 UPDATE_KIT_ARGS = LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT_UPDATE)/setRC.tcl \
                   RCX_RULES=$(CURDIR)/$(KIT_UPDATE)/rcx_patterns.rules
 
-.PHONY: kit-update cluster-update cluster-update-typical slice-update-views slice-update1 slice-update2 slice-update slice-update-typical
+.PHONY: kit-update cluster-update cluster-update-typical slice-update-views slice-update1 slice-update2 slice-update3 slice-update slice-update-typical
 
 kit-update:
 	$(PYTHON_EXE) scripts/kit_update.py --out $(KIT_UPDATE)
@@ -61,22 +61,31 @@ slice-update-views:
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
-# rem_slice, in three rounds: the first on the frozen top, each later one on
+# rem_slice, in four rounds: the first on the frozen top, each later one on
 # the round before's database and extracted wires
 SLICE_UPDATE_FLOW = $(SLICE_FLOW) $(UPDATE_KIT_ARGS) CLUSTER_VIEWS=$(CURDIR)/$(UPDATE_VIEWS) \
                     CLUSTER_GDS=$(CURDIR)/$(CLUSTER_UPDATE_RESULTS)/6_final.gds
 SLICE_UPDATE1_RESULTS = $(SLICE_WORK)/results/asap7/rem_slice/update1
 SLICE_UPDATE2_RESULTS = $(SLICE_WORK)/results/asap7/rem_slice/update2
+SLICE_UPDATE3_RESULTS = $(SLICE_WORK)/results/asap7/rem_slice/update3
+
+# Setup target of the last round, in ps at the slow corner
+# Flat timing counts the port budgets from the mean clock arrival of every
+# register of both levels, which lies later than the top's own mean, since
+# the partitions' registers sit deeper in the tree. On slice-32 that took
+# 13.3 ps from the stream input s_axis_tvalid into u_ingress, and flat timing
+# read -7.9 ps where the top's own timing read +5.4 ps.
+SLICE_UPDATE_LAST_TARGET = 20
 SLICE_UPDATE_RESULTS  = $(SLICE_WORK)/results/asap7/rem_slice/update
 
-# One round: $(1) source results, $(2) variant
+# One round: $(1) source results, $(2) variant, $(3) setup target in ps
 define slice_update_round
 	UPDATE_SOURCE_ODB=$(CURDIR)/$(1)/6_final.odb UPDATE_SOURCE_SPEF=$(CURDIR)/$(SLICE_WORK)/results/asap7/rem_slice/$(2)/update_source.spef \
 	  $(SLICE_UPDATE_FLOW) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/update_extract.tcl RUN_LOG_NAME_STEM=5_3_update_extract
 	UPDATE_SOURCE_ODB=$(CURDIR)/$(1)/6_final.odb UPDATE_SOURCE_SDC=$(CURDIR)/$(1)/6_1_fill.sdc \
 	UPDATE_SOURCE_SPEF=$(CURDIR)/$(SLICE_WORK)/results/asap7/rem_slice/$(2)/update_source.spef \
 	UPDATE_SDC=$(CURDIR)/constraints/rem_slice.func.sdc UPDATE_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) \
-	UPDATE_SETUP_TARGET=$(UPDATE_SETUP_TARGET) UPDATE_HOLD_FLOOR=$(UPDATE_HOLD_FLOOR) \
+	UPDATE_SETUP_TARGET=$(3) UPDATE_HOLD_FLOOR=$(UPDATE_HOLD_FLOOR) \
 	UPDATE_HOLD_MARGIN=$(UPDATE_HOLD_MARGIN) UPDATE_MAX_SWAPS=$(UPDATE_MAX_SWAPS) \
 	UPDATE_LOG=$(CURDIR)/$(SLICE_WORK)/logs/asap7/rem_slice/$(2)/5_4_update.log \
 	  bash flow/common/eco_attempts.sh $(CURDIR)/$(SLICE_WORK)/logs/asap7/rem_slice/$(2)/5_4_update.log \
@@ -87,17 +96,21 @@ endef
 slice-update1: kit-update
 	test -f $(SLICE_ECO_RESULTS)/6_final.odb || $(MAKE) --no-print-directory slice-eco
 	test -f $(UPDATE_VIEWS)/rem_cluster.lef || $(MAKE) --no-print-directory slice-update-views
-	$(call slice_update_round,$(SLICE_ECO_RESULTS),update1)
+	$(call slice_update_round,$(SLICE_ECO_RESULTS),update1,$(UPDATE_SETUP_TARGET))
 
 # Each round runs where its final database is missing, so that a later one
 # starts from the one before without running it again
 slice-update2:
 	test -f $(SLICE_UPDATE1_RESULTS)/6_final.gds || $(MAKE) --no-print-directory slice-update1
-	$(call slice_update_round,$(SLICE_UPDATE1_RESULTS),update2)
+	$(call slice_update_round,$(SLICE_UPDATE1_RESULTS),update2,$(UPDATE_SETUP_TARGET))
+
+slice-update3:
+	test -f $(SLICE_UPDATE2_RESULTS)/6_final.gds || $(MAKE) --no-print-directory slice-update2
+	$(call slice_update_round,$(SLICE_UPDATE2_RESULTS),update3,$(UPDATE_SETUP_TARGET))
 
 slice-update:
-	test -f $(SLICE_UPDATE2_RESULTS)/6_final.gds || $(MAKE) --no-print-directory slice-update2
-	$(call slice_update_round,$(SLICE_UPDATE2_RESULTS),update)
+	test -f $(SLICE_UPDATE3_RESULTS)/6_final.gds || $(MAKE) --no-print-directory slice-update3
+	$(call slice_update_round,$(SLICE_UPDATE3_RESULTS),update,$(SLICE_UPDATE_LAST_TARGET))
 	$(MAKE) --no-print-directory slice-update-typical
 
 slice-update-typical:

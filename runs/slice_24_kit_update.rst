@@ -1,10 +1,10 @@
-Kit update of the top (slice-32u1, slice-32u2, slice-32)
-========================================================
+Kit update of the top (slice-32u1 to slice-32u3, slice-32)
+==========================================================
 
 ``make slice-update`` takes the frozen top (slice-30e, rebuilt identically
 as slice-31 from the frozen design ``9200e58``) to the updated kit, on the
 partition views that ``make slice-update-views`` wrote from cluster-22's own
-extraction. It runs three rounds, each on the round before's database and
+extraction. It runs four rounds, each on the round before's database and
 extracted wires, on 8 threads. The frozen
 top holds no banned master, so neither round swaps one.
 
@@ -72,7 +72,7 @@ a mean of 651.2 ps), and the input budget of ``report_ready`` counted from
 an arrival 32.9 ps too early. The session saw +20.2 ps on the path where
 sign-off saw -12.8 ps. Read after the SPEF, the same SDC gives sign-off's
 -12.8 and -0.5 ps. The stage now reads the wires first, and a third round
-(slice-32) on slice-32u2 made two threshold swaps:
+(slice-32u3) on slice-32u2 made two threshold swaps:
 
 .. code-block:: text
 
@@ -111,9 +111,13 @@ Attempts
    * - slice-32u1, slice-32u2
      - As above with the port buffer, alone with the partition's sign-off
      - both rounds complete; sign-off fails setup by 12.8 ps
-   * - slice-32
+   * - slice-32u3
      - Third round, with the SPEF read before the SDC
-     - two threshold swaps, +5.4 ps
+     - two threshold swaps, +5.4 ps; ``SIGNOFF PASS``, but flat timing
+       -7.9 ps
+   * - slice-32
+     - Fourth round to a 20 ps target
+     - see below
 
 Changes
 -------
@@ -143,7 +147,7 @@ transition. SLVT is 17.51% of the logic cells.
 Sign-off
 --------
 
-``signoff run -j 10 signoff/rem_slice_update.toml --record`` on slice-32 gave
+``signoff run -j 10 signoff/rem_slice_update.toml --record`` on slice-32u3 gave
 ``SIGNOFF PASS`` with 30 passed in 44 min. It takes cluster-22's LEF, GDS and
 Liberty, and its levels check reads cluster-22's passed run
 (``build/signoff/rem_cluster_update/report.json says PASS``). The ``[frozen]``
@@ -157,7 +161,7 @@ prove the netlist against the frozen synthesized netlist and RTL.
 
    * - Figure (sign-off)
      - Frozen (slice-30e)
-     - Kit update (slice-32)
+     - Kit update (slice-32u3)
    * - Setup, func, SS, TT and FF
      - +8.9, +118.2 and +166.0 ps
      - +5.5, +125.8 and +173.6 ps
@@ -192,3 +196,27 @@ prove the netlist against the frozen synthesized netlist and RTL.
 The worst slew is 0.5 ps under its limit at the fast corner, on a bank's
 internal net (``g_bank[0].u_bank/_2124_/A``). It is the thinnest margin of
 the kit update at the top.
+
+Flat timing
+-----------
+
+The flat timing check (``scripts/flat_timing.tcl`` on sign-off's netlists and
+parasitics of both levels, update set) failed on slice-32u3 at the slow
+corner in functional mode, at five endpoints from the stream inputs into
+``u_ingress``:
+
+.. code-block:: text
+
+   u_ingress/g_entry[1].u_gate/u_icg/ENA (ICGx1_ASAP7_75t_R) 1407.83 1415.71   -7.88 (VIOLATED)
+   u_ingress/entry_keep[1][2]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1569.40 1576.22   -6.82 (VIOLATED)
+   u_ingress/entry_keep[0][6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1570.15 1574.84   -4.69 (VIOLATED)
+   flat: slow func: worst setup slack -7.9 ps, worst hold slack 24.4 ps
+
+The top's own timing put the worst of them at +5.4 ps. Flat timing counts
+the port budgets from the mean clock arrival of every register of both
+levels, 706.8 ps at the reference register on this path, where the top
+alone counts from its own registers' mean. The partitions' registers sit
+deeper in the tree, so the stream inputs' budget starts later there and
+the paths from ``s_axis_tvalid``, which carry three hold buffers, lose
+13.3 ps. A fourth round (slice-32) repairs the top to a setup target of
+20 ps, which covers that difference.

@@ -9,113 +9,147 @@ configuration engine, four counter banks for bounded repetition and the
 report merge. Reports of flow, rule and offset leave on a 48-bit valid/ready
 port, and the rules are written over APB3.
 
-![Placed rem_slice: four partitions around the spine and its eight SRAMs](doc/images/rem_slice_placed.png)
+![Routed rem_slice after the kit update: four partitions (abstracts) around the spine, supply grid hidden (run slice-32)](doc/images/rem_slice_update.png)
 
-Both levels are signed off: `signoff run --record` gives `SIGNOFF PASS` on
-the partition (27 passed, cluster-20) and on the top (29 passed, slice-30e)
-(`runs/slice_20_rebuild_and_signoff.rst`). `make signoff` then rebuilt both
-levels in a clean clone as one command, with the same layouts, and ended
-with exit 0 after 5 h 28 min: both sign-off runs pass (28 and 30 passed) and
-so do all the project's own checks and fault runs (cluster-21, slice-31,
-`runs/slice_21_make_signoff.rst`). The
-partition routed with no violation in 53 minutes on 14 threads and was
-repaired by two threshold swaps on its routed database. The top, built on
-the partition's views with their on-chip variation, routed with no violation
-in 55 minutes on 12 threads, and its two repair rounds (`make slice-eco`)
-changed seven buffers' sizes and added one clock buffer. Sign-off reads
-setup +8.9 ps and hold +5.7 ps at the top at every corner in both modes,
-IR drop 1.47%, and clock slew 50.9 ps. The project's own checks pass on the
-same databases: flat timing across both levels (+4.0 ps setup, +5.7 ps
-hold), scan shift through all 20 chains, idle power at 8.88% of full load,
-SLVT 17.50%, the floorplan check and the four-state reset check.
-`signoff/pending` is empty. A `--release` run passes at both levels: on
-the partition (28 passed, cluster-20) and on the top (30 passed, slice-30e),
-where the main bench's run `group_hits` brings the mutant score of the
-top's own bench to 93.3% of all mutants and 85.0% of control ones
-(`runs/checks_03_group_hits.rst`).
-
-![Routed rem_slice after its two repair rounds, supply grid hidden (run slice-30e)](doc/images/rem_slice_routed.png)
-
-![Routed rem_cluster from the flow's final report, current RTL (run cluster-16, the same layout as cluster-17 apart from two cells' threshold implant)](doc/images/rem_cluster_routed.png)
+The frozen design is commit `9200e58` (tag `frozen`). Its clean
+`make signoff` passed at both levels (cluster-21, slice-31,
+`runs/slice_21_make_signoff.rst`). The late kit update (M1 to M7 wire
+capacitance times 1.10, and no cell below unit drive or SLVT flip-flop) was
+then taken by ECO on those databases. Both ECO databases give
+`SIGNOFF PASS` on the updated kit: the partition with 29 passed (cluster-22,
+`runs/cluster_11_kit_update.rst`) and the top with @TOP_PASSED@ passed
+(slice-32, `runs/slice_24_kit_update.rst`). The frozen netlists hold no
+banned cell, so the ECO is timing repair on the higher capacitance: 11
+threshold swaps in the partition, and 4 cells added and @TOP_RESIZED@ resized at the
+top. @OWN_CHECKS@ Release 1.0 is not declared yet: no `make signoff` of the
+four configurations from a clean checkout has run (see Open items).
 
 ## Targets and results
 
-Runs up to cluster-13 and slice-18 are of the frozen RTL (`08d005c`), and
-cluster-14 and slice-19 onwards of the current RTL. The partition's figures
-are from cluster-20 (cluster-17 to cluster-19 gave the same) and the top's
-from slice-30 and its repair rounds (slice-30e1, slice-30e) unless the row
-says so.
+The frozen column is the signed-off design (partition cluster-20, top
+slice-30e, rebuilt identically as cluster-21 and slice-31), on the installed
+kit. The kit-update column is the ECO databases on the updated kit
+(partition cluster-22, top slice-32), with sign-off's own extraction of
+each. Setup and hold are given at SS, TT and FF. Both modes share the hold
+figures, and shift setup has 9 ns or more to spare at every corner.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Frozen | Kit update |
 |---|---|---|---|
-| Throughput | at least 7,920 Mb/s | 7,998 Mb/s (workload); 8,000 Mb/s at one hit a byte from a rule ending before the last column | bench `workload` and `throughput` on the current RTL |
-| Rule-end hit to report port | at most 12 cycles | 11 (suffix), 7 (report) | bench `latency` |
-| Line and branch coverage | at least 90% | top 99.4% and 99.0% with all runs (99.4% and 98.7% by its own bench alone); partition 98.4% and 96.7% | slice-30e, cluster-20 |
-| Mutants caught | 85% of all, 70% of control | top 93.3% and 90% with all runs (80.0% and 70.0% by its own bench alone, which a `--release` run counts); partition 100% and 100% (96.7% and 90.0% by its own bench alone) | slice-30e, cluster-20 |
-| Partition size | about 26,000 cells | 45,138 cells at `CELLS_PER_CLUSTER` = 192 (40,570 before the suffix and hold flags) | cluster-14 (cluster-05) |
-| Top's own size | about 15,000 cells (30,000 in the locked limits) | 28,924 synthesized cells; 26,919 without buffers and ties, which sign-off's size check counts (at most 45,000) | slice-30e |
-| Partition utilization at floorplan | 54%, 2.5:1 | 53.99%, 73.01 x 182.52 um | cluster-14 |
-| Placed setup WNS, partition (slow, scan, OCV) | no worse than -50 ps | +126.3 ps; -5.9 ps at global route | cluster-14, cluster-15 |
-| Placed setup WNS, top (slow, scan, OCV) | no worse than -50 ps | -18.6 ps on the frozen RTL; on the current RTL -47.1 ps at clock tree on placement estimates, and +0.15 ps at global route on its parasitics with the routed partition's views (+2.7 ps on slice-22) | slice-06; slice-19, slice-28 |
-| Setup and hold, partition, extracted (every mode and corner) | not negative | +6.3 ps setup (func, slow) after two threshold swaps on the routed database, +8.4 ps hold (func, fast) | cluster-20 (cluster-17) |
-| Setup and hold, top, extracted (every mode and corner) | not negative | +8.9 ps setup (func, slow) and +5.7 ps hold (fast) after two repair rounds, in the whole sign-off run; +11.2 and +5.2 ps in the timing groups alone on slice-28e4; -34.4 ps and -4.8 ps on slice-28 before repair | slice-30e (slice-28e4, slice-28) |
-| Flat timing, both levels (slow and fast, both modes) | not negative | +4.0 ps setup and +24.1 ps hold (func, slow), +184.4 and +5.7 ps (func, fast), shift +639.3/+35.2 ps (slow) and +752.1/+12.1 ps (fast), on sign-off's extracted parasitics of each corner | slice-30e with cluster-20 |
-| Clock slew at the sinks, top | at most 60 ps (typical) | 50.88 ps, 0 of 9,142 sinks over; 113.0 ps, 89 of 9,030, on the frozen RTL | slice-30e (slice-16) |
-| Detailed route | no violation | partition 0 (52 min 49 s on 14 threads); top 0 (55 min 10 s on 12 threads), and 0 after each repair round (9 min 16 s and 8 min 43 s of rerouting) | cluster-20, slice-30, slice-30e1 and slice-30e |
-| Die | from the plan | 209.68 x 385.83 um (203.63 x 370.71 um on the frozen RTL) | slice-19 (slice-11) |
-| Scan shift through every chain (own script) | every chain shifts | the top's 20 chains (44,258 flops, 16 through the partitions) and the partition's 4 (2,195 flops each), 35 min | slice-30e with cluster-20 |
-| SLVT share | at most 35% | 14.31% (partition, final netlist), 17.50% (top after its repair rounds); 10.31% and 28.7% on the frozen RTL | cluster-20, slice-30e (cluster-13, slice-06) |
-| Static IR drop | 1.0% partition, 2.0% top | 0.51% partition; 1.47% (VDD) and 1.41% (VSS) top under a 40 um bump array (sign-off, estimates on typical SRAM views) | cluster-20, slice-30e, cluster-21, slice-31 |
-| Idle power over full load | at most 15% | 8.88% on the final netlists (standard cells 5.27 mW idle against 59.36 mW at full load) | slice-30e with cluster-20 |
-| Sign-off | SIGNOFF PASS at each level | partition `SIGNOFF PASS` (27 passed); top `SIGNOFF PASS` (29 passed), both with `--record`; `make signoff` as one command in a clean clone gives the same layouts and passes both (28 and 30 passed); with `--release` both pass (28 and 30 passed; the top's own bench catches 93.3% of all mutants and 85.0% of control ones) | cluster-20, slice-30e |
+| Throughput | at least 7,920 Mb/s | 7,998 Mb/s on the workload (bench `workload`, slice-30e) | 7,998 Mb/s (slice-32) |
+| Rule-end hit to report port | at most 12 cycles | 11 (bench `latency`, slice-30e) | 11 (slice-32) |
+| Line and branch coverage | at least 90% | top 99.4% and 99.0% (slice-30e); partition 98.4% and 96.7% (cluster-20) | top 99.4% and 99.0% (slice-32); partition 98.4% and 96.7% (cluster-22) |
+| Mutants caught | 85% of all, 70% of control | top 93.3% and 90.0% with all runs (slice-30e); partition 100% and 100% (cluster-20) | top 93.3% and 90.0% with all runs, 86.7% and 70.0% by its own bench (slice-32, `build/bench-work/mutants-seed-default`); partition 100% and 100% (cluster-22) |
+| Partition size | about 26,000 cells | 45,138 synthesized cells at `CELLS_PER_CLUSTER` = 192 (cluster-14) | the same netlist, 0 cells added (cluster-22) |
+| Top's own size | about 15,000 cells (30,000 in the locked limits) | 28,924 synthesized cells, 26,919 without buffers and ties (slice-30e) | 4 cells added (slice-32) |
+| Utilization | 54% at floorplan, 2.5:1 | 53.99% at floorplan, 73.01 x 182.52 um (cluster-14); placed 66.1% partition, 82.2% top (cluster-20, slice-30e) | unchanged, 66.1% and 82.2% (cluster-22, slice-32) |
+| Setup, partition (func) | not negative | +6.3, +136.9 and +201.2 ps (cluster-20) | +15.2, +132.9 and +197.4 ps (cluster-22) |
+| Hold, partition | not negative | +27.6, +17.0 and +8.4 ps (cluster-20) | +30.5, +19.2 and +10.0 ps (cluster-22) |
+| Setup, top (func) | not negative | +8.9, +118.2 and +166.0 ps (slice-30e) | @TOP_SETUP@ (slice-32) |
+| Hold, top | not negative | +24.1, +11.1 and +5.7 ps (slice-30e) | @TOP_HOLD@ (slice-32) |
+| Flat timing, both levels, both modes, SS and FF (own script) | not negative | +4.0 ps setup and +5.7 ps hold (slice-30e with cluster-20) | @FLAT@ |
+| Slew and capacitance | Liberty's limits (320 ps) | worst 302.7 ps partition (SS), 316.0 ps top (FF) (cluster-20, slice-30e) | 310.9 ps partition (SS), @TOP_SLEW@ top (FF) (cluster-22, slice-32) |
+| Clock slew at the sinks | at most 60 ps (TT) | 51.1 ps partition, 50.9 ps top (cluster-20, slice-30e) | 54.9 ps partition, @TOP_CLOCK_SLEW@ top (cluster-22, slice-32) |
+| Port skew | at most 50 ps | 38.4 ps partition, 41.5 ps top (cluster-20, slice-30e) | 39.5 ps partition, @TOP_PORT_SKEW@ top (cluster-22, slice-32) |
+| Static IR drop (estimates on typical SRAM views) | 1.0% partition, 2.0% top | 0.51%; 1.47% VDD and 1.41% VSS (cluster-20, slice-30e) | 0.51%; @TOP_IR@ (cluster-22, slice-32) |
+| SLVT share (own script) | at most 35% | 14.31% partition, 17.50% top (cluster-20, slice-30e) | 14.31% partition, @TOP_SLVT@ top (cluster-22, slice-32) |
+| Idle over full-load power (own script) | at most 15% | 8.88% (slice-30e with cluster-20) | @IDLE@ |
+| Banned cells (own script) | none after the update | 0 of 49,417 partition and 0 of 38,917 top instances, so the work list is empty | 0 of 49,417 and 0 of @TOP_INSTANCES@ (cluster-22, slice-32) |
+| Equivalence | final netlist equal to the synthesized one and the RTL | `equiv` and `rtl` pass (cluster-20, slice-30e) | `equiv` and `rtl` pass against the frozen netlists and RTL (cluster-22, slice-32) |
+| Detailed route | no violation | 0 at both levels (cluster-20, slice-30e) | no net rerouted in the partition; 48 nets at the top to 0 (cluster-22, slice-32u1) |
+| Scan shift through every chain (own script) | every chain shifts | 20 chains at the top and 4 in the partition (slice-30e with cluster-20) | @SCAN@ |
+| Sign-off | `SIGNOFF PASS` at each level | 28 and 30 passed in a clean `make signoff` (cluster-21, slice-31) | 29 and @TOP_PASSED@ passed (cluster-22, slice-32) |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
 something has a record.
 
-## RTL freeze
+## Frozen design and kit update
 
-The RTL under `rtl/` was frozen at commit `08d005c`. A second review of the
-plan then found four faults that directed tests show on that RTL
+The RTL was first frozen at commit `08d005c`. A second review of the plan
+then found four faults that directed tests show on that RTL
 (`doc/design_review.rst`, R13 and R15 to R17), and the RTL was changed for
-them (`runs/rtl_freeze.rst` lists each commit with the failing run that asked
-for it). The outlines follow the new netlist at the same 54% starting
-utilization:
+them (`runs/rtl_freeze.rst`). The frozen design is the later commit
+`9200e58`, whose RTL and synthesized netlists the kit update is proved
+against. The outlines follow its netlist at 54% starting utilization and
+meet the locked goals:
 
-| Level | Width (um) | Height (um) | Area (um²) | Run |
-|---|---|---|---|---|
-| `rem_cluster` outline | 73.008 | 182.520 | 13,325.4 | cluster-14 |
-| `rem_slice` die | 209.682 | 385.830 | 80,901.6 | slice-19 |
+| Level | Width (um) | Height (um) | Area (um²) | Goal (um²) | Run |
+|---|---|---|---|---|---|
+| `rem_cluster` outline | 73.008 | 182.520 | 13,325.4 | 13,326 | cluster-14, cluster-22 |
+| `rem_slice` die | 209.682 | 385.830 | 80,901.6 | 80,902 | slice-19, slice-32 |
+
+`make kit-update` writes the updated layer RC, extraction rules and the 209
+banned masters under `build/kit_update/` from the installed kit. The ECO at
+each level (`make cluster-update`, then `make slice-update-views` and
+`make slice-update`) starts from the frozen final database, swaps any banned
+instance for its allowed twin, and repairs on the updated parasitics. The
+instances it changed, by `scripts/eco_changes.py` on the final netlists and
+by sign-off's `[frozen]` figures:
+
+| Level | Added | Removed | Resized | Moved, rerouted (sign-off) | Changes | Run |
+|---|---|---|---|---|---|---|
+| `rem_cluster` | 0 | 0 | 11 | 0 cells, 0 nets | threshold swaps: 4 `OA222x2`, 3 `AO21x1`, `NOR2x1`, `AND4x1` and `BUFx2` from RVT to LVT, `AND2x4` from LVT to SLVT | cluster-22 |
+| `rem_slice` | 4 | 0 | @TOP_RESIZED@ | @TOP_MOVED@ | @TOP_CHANGES@ | slice-32 |
 
 ## Open items
 
-- The top's mutants pass with four survivors that no test within the
-  specification can catch (`runs/checks_02_mutant_survivors.rst`): one is
-  proved equal to the original (`tests/proofs/hit_queue_mutant.sh`), one
-  only moves an APB answer by one wait state, and two change a context
-  register that every packet's first byte loads again. The APB one would be
-  an unsynchronized reset release in silicon, which no simulation shows.
-- The repair stage spends upsizings and threshold swaps on the core scan
-  inputs' paths, which the flow's SDC times at the core clock with
+- Release 1.0 is not declared. `make signoff` now builds the frozen and
+  kit-update databases of both levels, runs the four sign-off
+  configurations and the own checks of each database set, and builds the
+  hand-off views, in two lanes (`scripts/make_signoff.sh`). It has not run
+  from a clean checkout yet, so the lane times, the rebuild of the frozen
+  databases unchanged beside the new ECO scripts (final netlist and DEF
+  digests against cluster-21 and slice-31) and `signoff run --release` on
+  the kit-update configurations are not shown. By the runs so far its
+  critical path is about 6 h 30 min on a free machine: frozen partition
+  1 h 25 min, frozen top 1 h 56 min, the top's kit update about 1 h in four
+  rounds, its sign-off 44 min, then flat timing and idle power.
+- The partition's kit-update database (cluster-22) was built by the stage as
+  of `85d997a`, which read the SDC before the SPEF. The stage now reads the
+  SPEF first, and the next `make signoff` rebuilds the partition with it.
+- The top's worst slew after the kit update is 319.5 ps against the 320 ps
+  limit at FF, on a bank's internal net (slice-32u3).
+- The top's own bench catches 86.7% of all mutants and 70.0% of control
+  ones on the default draw, exactly at the release bars, and 93.3% and 90.0%
+  with the extra bench (`runs/checks_04_bench_budget.rst`). `group_hits`
+  reaches three positions of each group of every cluster, so faults at other
+  positions are caught only by the extra runs `hit_order` and
+  `group_sweep`. On a second draw (seed 2) the own bench catches 76.7% and
+  50.0%, and ten mutants survive every run, eight of them tied to one cell
+  or one group position; none has a test yet. The four survivors of the
+  default draw (7, 23, 95, 97) are explained in
+  `runs/checks_02_mutant_survivors.rst`: one is proved equal to the
+  original (`tests/proofs/hit_queue_mutant.sh`), one only moves an APB
+  answer by one wait state, and two change a context register that every
+  packet's first byte loads again.
+- Flat timing's shift-mode sessions read the kit's own flop libraries, with
+  which OpenSTA passes no clock through a clock gate held open, so 8,359 of
+  the top's 9,138 scan inputs have no hold check there
+  (`runs/slice_22_hold_buffers.rst`). Sign-off times them. Flat timing also
+  reads both of the kit's `SIMPLE_RVT_FF` files (`211120` and `250407`),
+  and which one it links was not checked.
+- The top's hold buffers: the clock tree takes 5,670 and global route 1,285
+  more on the partition views with on-chip variation, and the repair rounds
+  add few. The frozen final database holds 6,955 (`BUFx2_ASAP7_75t_R`) in
+  4,162 chains, 507.0 um², 8.1% of the top's own cell area of 6,280.5 um².
+  1,508 of the 1,553 scan-hop chains are there only for the flow's 15 ps
+  hold margin; the SRAM inputs (2,303 buffers) need theirs for the SRAM
+  models' 50 ps hold time, and the partition outputs (1,379) and stream
+  inputs (564) for the derates on the divergent part of the tree
+  (`runs/slice_22_hold_buffers.rst`).
+- The frozen repair stage spends upsizings and threshold swaps on the core
+  scan inputs' paths, which the flow's SDC times at the core clock with
   `scan_en` free, while sign-off's functional mode drops their setup and
-  shift mode gives them 10 ns: six of the seven upsizings in slice-30e's
-  two rounds are on the paths into `u_cluster2/scan_in[1]` and
-  `u_cluster0/scan_in[2]`, which sign-off does not need.
-- The top's clock tree takes 5,670 hold buffers and global route 1,285 more
-  on the partition views with on-chip variation (715 and 457 on the older
-  views), and the repair rounds add none. The final database of slice-30e
-  holds all 6,955 of them (`BUFx2_ASAP7_75t_R`) in 4,162 chains. Their
-  507.0 um² is 8.1% of the top's own cell area of 6,280.5 um² in sign-off's
-  placement figures, and they routed without overflow. By the
-  path each chain serves (`runs/slice_22_hold_buffers.rst`), 1,508 of the
-  1,553 scan-hop chains are there only for the flow's 15 ps hold margin.
-  The SRAM inputs (2,303 buffers) need theirs for the SRAM models' 50 ps
-  hold time, and the partition outputs (1,379) and stream inputs (564) for
-  the derates on the divergent part of the tree.
-- Global placement of the top diverged once (GPL-0305, slice-24) and met a
-  divergence that it reverted in each later trial (overflow 0.150 at the
-  kept snapshot); its cause is not found.
+  shift mode gives them 10 ns.
+- Global placement of the top diverges just after its second timing-driven
+  step, which replaces 3,096 cells at overflow 0.194, and reverts to a
+  snapshot at 0.159 (slice-30, slice-31). slice-24 stopped there with
+  GPL-0305 instead. Its log is gone (`runs/slice_23_placement_divergence.rst`).
 - Sign-off's drc check runs the deck on a sample of windows (164 of the
   top's 819 in slice-30e); other seeds were not drawn.
+- The SRAM cells in the hand-off GDS are empty references, because the ASAP7
+  kit ships no layout of its fakeram and fakeregfile macros. The flow's top
+  GDS draws 192 standard cells twice (the same geometry), from its merge of
+  the partition's copies; it was left as it is.
 - Both levels are larger than the plan: each match cell maps to about 128
   cells. The specification gives the outline and die as built.
 
@@ -150,9 +184,17 @@ Other targets:
 | `make slice-image`, `make slice-image-routed` | pictures of the placed top and of the repaired routed top |
 | `make cluster-grt`, `make slice-grt` | stop at global route, to judge congestion before detailed routing |
 | `make cluster-abstract` | the partition's LEF and its Liberty at each corner, one corner a session (three side by side), with the partition's derated input constraints as tables over the pin's edge and a check that the top's partition derates cover its outputs |
-| `make signoff` | both levels from a clean checkout to GDS, the partition on 14 threads and the top on 12 as in the recorded runs, then `signoff run` at each level and the project's own checks (`scripts/signoff_all.sh`, in three lanes side by side: the sign-off runs followed by idle power and flat timing, the checks that read only the flow's databases, and the fault runs); it took 5 h 28 min as one command in cluster-21 and slice-31 (builds 1 h 25 min and 1 h 56 min, checks 2 h 7 min, set by the idle power fault run); not part of CI |
+| `make kit-update` | the updated layer RC, extraction rules and banned-cell list under `build/kit_update/`, from the installed kit |
+| `make cluster-update` | the partition's kit update on its frozen final database, then its final report with the updated rules and its GDS |
+| `make slice-update-views` | the kit-update partition's LEF and Liberty at each corner, one corner a session |
+| `make slice-update` | the top's kit update in four rounds (`update1` to `update3`, then `update`), each round run where its database is missing, then the typical-corner check |
+| `make cluster-update-typical`, `make slice-update-typical` | the typical corner on a kit-update database's final extraction |
+| `make slice-image-update` | picture of the kit update's routed top |
+| `make handoff` | the hand-off views in `build/handoff/` from the kit-update databases (`HANDOFF_FROM=frozen` for the frozen ones), ending with a check that times every mode and corner with the written SDC and the sign-off one; `make handoff-check-fault` shows that check failing on a changed SDC, a renamed model and pin, and a wrong partition GDS |
+| `make signoff` | both levels, frozen and kit update, from a clean checkout to GDS, the four sign-off runs, the own checks of each database set (`scripts/signoff_all.sh`, `scripts/own_checks.sh`) and the hand-off views, in two lanes (`scripts/make_signoff.sh`) at the recorded thread counts (frozen partition 14, frozen top 12, kit-update top 8); not part of CI, and not yet run in this form |
+| `make selftest` | every own check, the banned-cell query and the kit script failing on a damaged copy (`scripts/selftest.sh`); not part of `make signoff` |
+| `make checks-frozen`, `make checks-update` | the own checks of one database set (`scripts/own_checks.sh SET [GROUP]`), with a verdict per check and a summary under `build/checks/SET/` |
 | `python3 tests/gen_cases.py` | regenerate the bench's cases from the model |
-| `scripts/selftest.sh` | show every own check failing on its bad input |
 
 ## Where things are
 
@@ -162,6 +204,6 @@ Other targets:
 | `tb/`, `tests/` | testbench, cases from the reference model in `model/`, own checks' bad inputs, equivalence proofs |
 | `constraints/`, `flow/` | SDC by mode, ORFS configurations, floorplan, grid, scan and stage hooks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, SLVT share, idle power, flat timing) |
+| `scripts/` | the kit script, the project's own checks (floorplan, scan shift, four-state reset, SLVT share, idle power, flat timing, banned cells) and the sign-off lanes |
 | `doc/` | specification, interface, integration notes (which list the hand-off views) and design review |
 | `runs/` | table of runs and the records of those that decided something |
