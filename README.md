@@ -14,50 +14,51 @@ port, and the rules are written over APB3.
 The frozen design is commit `9200e58` (tag `frozen`). Its clean
 `make signoff` passed at both levels (cluster-21, slice-31,
 `runs/slice_21_make_signoff.rst`). The late kit update (M1 to M7 wire
-capacitance times 1.10, and no cell below unit drive or SLVT flip-flop) was
-then taken by ECO on those databases. Both ECO databases give
-`SIGNOFF PASS` on the updated kit: the partition with 29 passed (cluster-22,
-`runs/cluster_11_kit_update.rst`) and the top with @TOP_PASSED@ passed
-(slice-32, `runs/slice_24_kit_update.rst`). The frozen netlists hold no
-banned cell, so the ECO is timing repair on the higher capacitance: 11
-threshold swaps in the partition, and 4 cells added and @TOP_RESIZED@ resized at the
-top. @OWN_CHECKS@ Release 1.0 is not declared yet: no `make signoff` of the
-four configurations from a clean checkout has run (see Open items).
+capacitance times 1.10, and no cell below unit drive or SLVT flip-flop) is
+taken by ECO on those databases. The frozen netlists hold no banned cell, so
+the ECO is timing repair on the higher capacitance. The partition's ECO
+database gives `SIGNOFF PASS` with 29 passed on the updated kit after 11
+threshold swaps (cluster-22, `runs/cluster_11_kit_update.rst`). The top's
+third ECO round gave `SIGNOFF PASS` with 30 passed (slice-32u3,
+`runs/slice_24_kit_update.rst`) but failed the own flat timing check by
+7.9 ps, and its fourth round (slice-32) was built and not yet signed off.
+The top's kit update is therefore not closed, and release 1.0 is not
+declared (see Open items).
 
 ## Targets and results
 
 The frozen column is the signed-off design (partition cluster-20, top
 slice-30e, rebuilt identically as cluster-21 and slice-31), on the installed
 kit. The kit-update column is the ECO databases on the updated kit
-(partition cluster-22, top slice-32), with sign-off's own extraction of
-each. Setup and hold are given at SS, TT and FF. Both modes share the hold
+(partition cluster-22, top slice-32u3, the last top round that was signed
+off), with sign-off's own extraction of each. Setup and hold are given at SS, TT and FF. Both modes share the hold
 figures, and shift setup has 9 ns or more to spare at every corner.
 
 | Target | Specification | Frozen | Kit update |
 |---|---|---|---|
-| Throughput | at least 7,920 Mb/s | 7,998 Mb/s on the workload (bench `workload`, slice-30e) | 7,998 Mb/s (slice-32) |
-| Rule-end hit to report port | at most 12 cycles | 11 (bench `latency`, slice-30e) | 11 (slice-32) |
-| Line and branch coverage | at least 90% | top 99.4% and 99.0% (slice-30e); partition 98.4% and 96.7% (cluster-20) | top 99.4% and 99.0% (slice-32); partition 98.4% and 96.7% (cluster-22) |
-| Mutants caught | 85% of all, 70% of control | top 93.3% and 90.0% with all runs (slice-30e); partition 100% and 100% (cluster-20) | top 93.3% and 90.0% with all runs, 86.7% and 70.0% by its own bench (slice-32, `build/bench-work/mutants-seed-default`); partition 100% and 100% (cluster-22) |
+| Throughput | at least 7,920 Mb/s | 7,998 Mb/s on the workload (bench `workload`, slice-30e) | 7,998 Mb/s (slice-32u3) |
+| Rule-end hit to report port | at most 12 cycles | 11 (bench `latency`, slice-30e) | 11 (slice-32u3) |
+| Line and branch coverage | at least 90% | top 99.4% and 99.0% (slice-30e); partition 98.4% and 96.7% (cluster-20) | top 99.4% and 99.0% (slice-32u3); partition 98.4% and 96.7% (cluster-22) |
+| Mutants caught | 85% of all, 70% of control | top 93.3% and 90.0% with all runs (slice-30e); partition 100% and 100% (cluster-20) | top 93.3% and 90.0% with all runs, 86.7% and 70.0% by its own bench (slice-32u3, `build/bench-work/mutants-seed-default`); partition 100% and 100% (cluster-22) |
 | Partition size | about 26,000 cells | 45,138 synthesized cells at `CELLS_PER_CLUSTER` = 192 (cluster-14) | the same netlist, 0 cells added (cluster-22) |
-| Top's own size | about 15,000 cells (30,000 in the locked limits) | 28,924 synthesized cells, 26,919 without buffers and ties (slice-30e) | 4 cells added (slice-32) |
-| Utilization | 54% at floorplan, 2.5:1 | 53.99% at floorplan, 73.01 x 182.52 um (cluster-14); placed 66.1% partition, 82.2% top (cluster-20, slice-30e) | unchanged, 66.1% and 82.2% (cluster-22, slice-32) |
+| Top's own size | about 15,000 cells (30,000 in the locked limits) | 28,924 synthesized cells, 26,919 without buffers and ties (slice-30e) | 4 cells added (slice-32u3) |
+| Utilization | 54% at floorplan, 2.5:1 | 53.99% at floorplan, 73.01 x 182.52 um (cluster-14); placed 66.1% partition, 82.2% top (cluster-20, slice-30e) | unchanged, 66.1% and 82.2% (cluster-22, slice-32u3) |
 | Setup, partition (func) | not negative | +6.3, +136.9 and +201.2 ps (cluster-20) | +15.2, +132.9 and +197.4 ps (cluster-22) |
 | Hold, partition | not negative | +27.6, +17.0 and +8.4 ps (cluster-20) | +30.5, +19.2 and +10.0 ps (cluster-22) |
-| Setup, top (func) | not negative | +8.9, +118.2 and +166.0 ps (slice-30e) | @TOP_SETUP@ (slice-32) |
-| Hold, top | not negative | +24.1, +11.1 and +5.7 ps (slice-30e) | @TOP_HOLD@ (slice-32) |
-| Flat timing, both levels, both modes, SS and FF (own script) | not negative | +4.0 ps setup and +5.7 ps hold (slice-30e with cluster-20) | @FLAT@ |
-| Slew and capacitance | Liberty's limits (320 ps) | worst 302.7 ps partition (SS), 316.0 ps top (FF) (cluster-20, slice-30e) | 310.9 ps partition (SS), @TOP_SLEW@ top (FF) (cluster-22, slice-32) |
-| Clock slew at the sinks | at most 60 ps (TT) | 51.1 ps partition, 50.9 ps top (cluster-20, slice-30e) | 54.9 ps partition, @TOP_CLOCK_SLEW@ top (cluster-22, slice-32) |
-| Port skew | at most 50 ps | 38.4 ps partition, 41.5 ps top (cluster-20, slice-30e) | 39.5 ps partition, @TOP_PORT_SKEW@ top (cluster-22, slice-32) |
-| Static IR drop (estimates on typical SRAM views) | 1.0% partition, 2.0% top | 0.51%; 1.47% VDD and 1.41% VSS (cluster-20, slice-30e) | 0.51%; @TOP_IR@ (cluster-22, slice-32) |
-| SLVT share (own script) | at most 35% | 14.31% partition, 17.50% top (cluster-20, slice-30e) | 14.31% partition, @TOP_SLVT@ top (cluster-22, slice-32) |
-| Idle over full-load power (own script) | at most 15% | 8.88% (slice-30e with cluster-20) | @IDLE@ |
-| Banned cells (own script) | none after the update | 0 of 49,417 partition and 0 of 38,917 top instances, so the work list is empty | 0 of 49,417 and 0 of @TOP_INSTANCES@ (cluster-22, slice-32) |
-| Equivalence | final netlist equal to the synthesized one and the RTL | `equiv` and `rtl` pass (cluster-20, slice-30e) | `equiv` and `rtl` pass against the frozen netlists and RTL (cluster-22, slice-32) |
+| Setup, top (func) | not negative | +8.9, +118.2 and +166.0 ps (slice-30e) | +5.5, +125.8 and +173.6 ps (slice-32u3) |
+| Hold, top | not negative | +24.1, +11.1 and +5.7 ps (slice-30e) | +24.4, +12.5 and +6.7 ps (slice-32u3) |
+| Flat timing, both levels, both modes, SS and FF (own script) | not negative | +4.0 ps setup and +5.7 ps hold (slice-30e with cluster-20) | -7.9 ps setup (slow, func, stream inputs into `u_ingress`) and +6.7 ps hold (slice-32u3 with cluster-22); slice-32 not run |
+| Slew and capacitance | Liberty's limits (320 ps) | worst 302.7 ps partition (SS), 316.0 ps top (FF) (cluster-20, slice-30e) | 310.9 ps partition (SS), 319.5 ps top (FF) (cluster-22, slice-32u3) |
+| Clock slew at the sinks | at most 60 ps (TT) | 51.1 ps partition, 50.9 ps top (cluster-20, slice-30e) | 54.9 ps partition, 53.9 ps top (cluster-22, slice-32u3) |
+| Port skew | at most 50 ps | 38.4 ps partition, 41.5 ps top (cluster-20, slice-30e) | 39.5 ps partition, 42.4 ps top (cluster-22, slice-32u3) |
+| Static IR drop (estimates on typical SRAM views) | 1.0% partition, 2.0% top | 0.51%; 1.47% VDD and 1.41% VSS (cluster-20, slice-30e) | 0.51%; 1.47% VDD and 1.41% VSS (cluster-22, slice-32u3) |
+| SLVT share (own script) | at most 35% | 14.31% partition, 17.50% top (cluster-20, slice-30e) | 14.31% partition, 17.51% top (cluster-22, slice-32u3) |
+| Idle over full-load power (own script) | at most 15% | 8.88% (slice-30e with cluster-20) | not obtained on a kit-update top (59.83 mW at full load, slice-32u3) |
+| Banned cells (own script) | none after the update | 0 of 49,417 partition and 0 of 38,917 top instances, so the work list is empty | 0 of 49,417 and 0 of 38,921 (cluster-22, slice-32u3) |
+| Equivalence | final netlist equal to the synthesized one and the RTL | `equiv` and `rtl` pass (cluster-20, slice-30e) | `equiv` and `rtl` pass against the frozen netlists and RTL (cluster-22, slice-32u3) |
 | Detailed route | no violation | 0 at both levels (cluster-20, slice-30e) | no net rerouted in the partition; 48 nets at the top to 0 (cluster-22, slice-32u1) |
-| Scan shift through every chain (own script) | every chain shifts | 20 chains at the top and 4 in the partition (slice-30e with cluster-20) | @SCAN@ |
-| Sign-off | `SIGNOFF PASS` at each level | 28 and 30 passed in a clean `make signoff` (cluster-21, slice-31) | 29 and @TOP_PASSED@ passed (cluster-22, slice-32) |
+| Scan shift through every chain (own script) | every chain shifts | 20 chains at the top and 4 in the partition (slice-30e with cluster-20) | 4 partition chains and 20 top chains on an earlier build of the top's first rounds, with the chains of slice-32u3 (`runs/checks_05_update_checks.rst`); slice-32 not run |
+| Sign-off | `SIGNOFF PASS` at each level | 28 and 30 passed in a clean `make signoff` (cluster-21, slice-31) | 29 passed (cluster-22) and 30 passed (slice-32u3, which fails flat timing); slice-32 not run |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
 something has a record.
@@ -88,7 +89,7 @@ by sign-off's `[frozen]` figures:
 | Level | Added | Removed | Resized | Moved, rerouted (sign-off) | Changes | Run |
 |---|---|---|---|---|---|---|
 | `rem_cluster` | 0 | 0 | 11 | 0 cells, 0 nets | threshold swaps: 4 `OA222x2`, 3 `AO21x1`, `NOR2x1`, `AND4x1` and `BUFx2` from RVT to LVT, `AND2x4` from LVT to SLVT | cluster-22 |
-| `rem_slice` | 4 | 0 | @TOP_RESIZED@ | @TOP_MOVED@ | @TOP_CHANGES@ | slice-32 |
+| `rem_slice` | 4 | 0 | 13 | 1 cell, 70 nets | 2 hold buffers (`BUFx2`), a `BUFx12f` splitting the last wire into `scan_out[3]`, a clock buffer; 11 threshold swaps of buffers and one `NAND2x1`; `OR3x1` to `x2` and one `SDFHx1` to `x2` | slice-32u3 |
 
 ## Open items
 
