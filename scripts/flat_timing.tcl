@@ -109,12 +109,85 @@ foreach {name variable} {top_netlist FLAT_TOP_NETLIST top_spef FLAT_TOP_SPEF
 }
 set sdc [file join $root constraints rem_slice.$mode.sdc]
 set lib_dir [file join $flow_home platforms asap7 lib NLDM]
-set libraries {}
-foreach path [glob -nocomplain [file join $lib_dir asap7sc7p5t_*_{L,R,SL}VT_${process}_nldm_*.lib*]] {
-  if {![string match *FAKE* $path]} {
-    lappend libraries $path
+
+# Take one file per family, Vt and corner
+# The kit holds two SIMPLE_RVT_FF files (211120 and 250407); the platform's
+# lists name the older date code in each family, so that one is read.
+set by_kind {}
+foreach path [lsort [glob -nocomplain [file join $lib_dir asap7sc7p5t_*_{L,R,SL}VT_${process}_nldm_*.lib*]]] {
+  if {[string match *FAKE* $path]} {
+    continue
   }
+  regsub {_nldm_[0-9]+\.lib.*$} [file tail $path] "" kind
+  if {[dict exists $by_kind $kind]} {
+    say "left out [file tail $path], [file tail [dict get $by_kind $kind]] read for $kind"
+    continue
+  }
+  dict set by_kind $kind $path
 }
+set libraries [dict values $by_kind]
+
+# Write run-time copies of the flop files without the clock gates' when conditions
+# With ENA or SE held at 1, OpenSTA passes no clock edge through a clock gate
+# whose output arcs carry a when condition, and the gated registers lose
+# their checks. Only the conditions on the GCLK arcs of ICG cells are dropped.
+set copy_dir [file join $root build checks $check_set flat_liberty]
+file mkdir $copy_dir
+set copied {}
+foreach path $libraries {
+  if {![string match *_SEQ_* [file tail $path]]} {
+    lappend copied $path
+    continue
+  }
+  set input [open $path]
+  set text [read $input]
+  close $input
+  set output_lines {}
+  set in_gate 0
+  set in_output 0
+  set in_timing 0
+  set depth 0
+  set gates 0
+  set dropped 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell_name]} {
+      set in_gate [string match ICG* $cell_name]
+      set in_output 0
+      incr gates $in_gate
+    }
+    if {$in_gate && !$in_output && [regexp {^\s*pin\s*\(\s*"?GCLK"?\s*\)} $line]} {
+      set in_output 1
+      set depth 0
+    }
+    if {$in_output} {
+      if {$depth == 1 && [regexp {^\s*timing\s*\(} $line]} {
+        set in_timing 1
+      }
+      if {$in_timing && $depth == 2 && [regexp {^\s*when\s*:} $line]} {
+        incr dropped
+        continue
+      }
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth <= 1} {
+        set in_timing 0
+      }
+      if {$depth <= 0} {
+        set in_output 0
+      }
+    }
+    lappend output_lines $line
+  }
+  if {$gates == 0 || $dropped == 0} {
+    check_fail "cannot run $corner $mode: [file tail $path] gave $gates clock gates and $dropped when conditions to drop"
+  }
+  set copy [file join $copy_dir [file tail $path]]
+  set out [open $copy w]
+  puts -nonewline $out [join $output_lines "\n"]
+  close $out
+  say "[file tail $path]: $dropped when conditions dropped on the GCLK arcs of $gates clock gates"
+  lappend copied $copy
+}
+set libraries $copied
 foreach name {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64} {
   lappend libraries [file join $lib_dir $name.lib]
 }
@@ -234,6 +307,24 @@ if {$mode eq "func"} {
   if {[llength $stray] > 0} {
     check_fail "$corner $mode: the core scan inputs' false path is not true, [lindex $stray 0] (and [expr {[llength $stray] - 1}] more)"
   }
+}
+
+# Check that every scan flop's SI pin has a hold check
+# Scan data is where a clock gate's lost edge shows first: a chain behind a
+# gate held open in shift mode goes untimed without an error.
+set scan_pins [get_pins -hierarchical */SI]
+set untimed {}
+foreach pin $scan_pins {
+  if {[get_property $pin slack_min] > 1e6} {
+    lappend untimed [get_full_name $pin]
+  }
+}
+say "[llength $scan_pins] SI pins, [llength $untimed] of them without a hold check"
+if {[llength $scan_pins] == 0} {
+  check_fail "cannot run $corner $mode: no SI pin found"
+}
+if {[llength $untimed] > 0} {
+  check_fail "$corner $mode: [llength $untimed] SI pins without a hold check, first [lindex $untimed 0]"
 }
 
 # Report the worst paths

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Flat timing on heavy top parasitics, a missing partition SPEF and a free scan enable
+# Flat timing on heavy top parasitics, a missing partition SPEF, a free scan enable and a tied SI pin
 
 set -u -o pipefail
 
@@ -84,6 +84,23 @@ if [ $status -ne 0 ] && tail -1 "$WORK/scan_free.log" | grep -q "^CHECK FAIL: sl
   echo "FAULT CAUGHT: flat_timing.tcl rejects the scan inputs' false path where SE is not held at 0"
 else
   echo "FAULT MISSED: flat_timing.tcl did not reject the scan inputs' false path with scan_en free"
+  missed=1
+fi
+
+# Tie one scan flop's SI pin of the top to 0, which leaves it without a hold check
+awk '
+  !done && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); done = 1; print "tied:", $0 > "/dev/stderr" }
+  { print }
+' "$TOP_NETLIST" > "$WORK/tied.v" 2> "$WORK/tied.txt"
+echo "fault: damaged copy $WORK/tied.v, $(cat "$WORK/tied.txt")"
+FLAT_CORNER=fast FLAT_MODE=shift \
+  flat_timing tied.log "$WORK/tied.v" "$TOP_SPEF" "$PARTITION_NETLIST" "$PARTITION_SPEF"
+status=$?
+grep -E "SI pins|^CHECK" "$WORK/tied.log" | sed 's/^/fault:   /'
+if [ $status -ne 0 ] && tail -1 "$WORK/tied.log" | grep -q "^CHECK FAIL: fast shift: 1 SI pins without a hold check"; then
+  echo "FAULT CAUGHT: flat_timing.tcl finds the SI pin without a hold check"
+else
+  echo "FAULT MISSED: flat_timing.tcl did not find the SI pin tied to 0"
   missed=1
 fi
 exit $missed
