@@ -1344,6 +1344,7 @@ module rem_slice_tb;
       "hit_order": build_hit_order();
       "group_hits": build_group_hits();
       "group_sweep": build_group_sweep();
+      "held_prefixes": build_held_prefixes();
       "backlog": build_backlog();
       "throughput": build_throughput();
       default: fail($sformatf("unknown test %s", test_name));

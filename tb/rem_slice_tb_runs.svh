@@ -890,13 +890,186 @@
     do_check_counters("group_hits");
   endfunction
 
-  // Three end cells in every group of every cluster
+  // Every end position of every group of every cluster
+
+  localparam int SUFFIX_ENTRY = 7'h51;
+  localparam int HELD_ENTRY = 7'h58;
+  localparam int PREFIX_CLASS = 8;
+  localparam byte unsigned LEAD_BYTE = "l";
+  localparam byte unsigned ONE_SUFFIX_BYTE = "0";
+  localparam byte unsigned PATTERN_BYTE = 8'h80;
+
+  typedef logic [7:0] mask_queue_t[$];
+
+  // Every three positions, then every pair with position 7. For each position j some pattern has
+  // exactly one pair, or exactly one end, below j, and that pair or end is any one of them.
+  function automatic mask_queue_t end_patterns();
+    mask_queue_t masks;
+    for (int j = 2; j < 8; j++)
+      for (int b = 1; b < j; b++)
+        for (int a = 0; a < b; a++) masks.push_back(8'((1 << a) | (1 << b) | (1 << j)));
+    for (int a = 0; a < 7; a++) masks.push_back(8'((1 << a) | 8'h80));
+    return masks;
+  endfunction
+
+  function automatic void load_patterns(mask_queue_t masks);
+    for (int c = 0; c < CLUSTERS; c++)
+      foreach (masks[m]) do_write(class_addr(c, PATTERN_BYTE + m), 32'(masks[m]));
+  endfunction
+
+  // Suffix end of class k at position k, on the cluster's own bank
+  function automatic void add_suffix_end(int cluster, int index, int class_index, int entry);
+    do_write(cell_addr(cluster, index), cell_word(class_index, 1, QUANT_ONE, 1, 1, 1, 1));
+    do_write(action_addr(cluster, index % 256),
+             action_word(ACTION_SUFFIX, (cluster << 7) | entry, 16'h2000 + 16'h100 * cluster + index));
+  endfunction
+
+  // All eight cells as suffix ends in one column of eight groups of each cluster, column N plus the
+  // cluster number, from the column's last group to its first, so the groups of earlier rounds lie
+  // further down the array. Every pattern hits two or three ends of the group under test, so those
+  // groups only count third hits. A held prefix at cell 0 is released by the group under test, since
+  // the groups between are empty. Each pattern follows the lead byte, which hits that prefix alone,
+  // and with bounds of exactly 1 every kept suffix end reports. A byte that hits the prefix and one
+  // suffix end reports only if the suffix moves ahead of the held prefix.
   function automatic void build_group_hits();
-    int groups[$];
-    logic [7:0] masks[$];
-    for (int g = cells_per_cluster / 8 - 1; g >= 0; g--) groups.push_back(g);
-    masks = '{8'b011, 8'b101, 8'b110, 8'b111};
-    sweep_groups(groups, 3, masks, "wxyzwzyxww", 4, 16'h0F00);
+    mask_queue_t masks;
+    int column;
+    int columns;
+    if (!$value$plusargs("column=%d", column)) column = 0;
+    columns = (cells_per_cluster / 8 + 7) / 8;
+    masks = end_patterns();
+    load_patterns(masks);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int k = 0; k < 8; k++) do_write(class_addr(c, ONE_SUFFIX_BYTE + k), (32'h1 << PREFIX_CLASS) | (32'h1 << k));
+      do_write(class_addr(c, LEAD_BYTE), 32'h1 << PREFIX_CLASS);
+      do_write(bounds_addr(c, SUFFIX_ENTRY), bounds_word(1, 1));
+      do_write(cell_addr(c, 0), cell_word(PREFIX_CLASS, 1, QUANT_ONE, 1, 1, 1, 0, 1));
+      do_write(action_addr(c, 0), action_word(ACTION_PREFIX, (c << 7) | SUFFIX_ENTRY, 16'h2000 + 16'h100 * c));
+    end
+
+    for (int round = 7; round >= 0; round--) begin
+      byte_queue_t payload;
+      int groups[CLUSTERS];
+      bit first_group = 0;
+
+      // Load one group of each cluster. Group 0 has its prefix at cell 0, so it is not held there.
+      for (int c = 0; c < CLUSTERS; c++) begin
+        groups[c] = 8 * ((column + c) % columns) + round;
+        if (groups[c] >= cells_per_cluster / 8) continue;
+        if (groups[c] == 0) begin
+          first_group = 1;
+          do_write(cell_addr(c, 0), cell_word(PREFIX_CLASS, 1, QUANT_ONE, 1, 1, 1));
+        end
+        for (int k = (groups[c] == 0) ? 1 : 0; k < 8; k++) add_suffix_end(c, 8 * groups[c] + k, k, SUFFIX_ENTRY);
+      end
+      do_note($sformatf("groups %0d, %0d, %0d and %0d of clusters 0 to 3", groups[0], groups[1], groups[2], groups[3]));
+
+      // Send every pattern behind the lead byte, then each suffix end with the prefix. A suffix end
+      // at position 0 would meet an unheld prefix of its own byte in group 0.
+      foreach (masks[m]) begin
+        payload.push_back(LEAD_BYTE);
+        payload.push_back(PATTERN_BYTE + m);
+      end
+      payload.push_back(LEAD_BYTE);
+      for (int k = first_group ? 1 : 0; k < 8; k++) payload.push_back(ONE_SUFFIX_BYTE + k);
+      send_bytes(payload, 16'h0F00 + 2 * round, MODE_SINGLE, 3);
+
+      // Send four patterns in one beat
+      payload.delete();
+      for (int m = 0; m < 4; m++) begin
+        payload.push_back(LEAD_BYTE);
+        payload.push_back(PATTERN_BYTE + 8'((7 * round + 13 * m) % masks.size()));
+      end
+      send_bytes(payload, 16'h0F00 + 2 * round + 1, MODE_FULL, 20);
+      do_drain(3000, $sformatf("round %0d", round));
+    end
+    do_check_counters("group_hits");
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Every end position of every group of every cluster as a held prefix
+
+  // First two positions of a pattern
+  function automatic logic [7:0] first_two_of(logic [7:0] mask);
+    logic [7:0] kept = '0;
+    for (int k = 0; k < 8; k++) if (mask[k] && $countones(kept) < 2) kept[k] = 1'b1;
+    return kept;
+  endfunction
+
+  // The last group holds suffix ends of classes 16 to 23, one counter entry each, and every other
+  // group in turn, from the last but one to the first, holds eight held prefix ends of classes 0 to 7
+  // on those entries. A pattern hits two or three of them, so the groups of earlier rounds, further
+  // down, only count third hits. It writes the entries of its first two positions, and the next
+  // byte, which hits exactly those two suffix ends, must report both. A prefix byte right behind a
+  // suffix byte would overtake it if it were not held, except in the last two groups.
+  function automatic void build_held_prefixes();
+    mask_queue_t masks;
+    int last;
+    byte unsigned pair_byte[logic [7:0]];
+    byte unsigned next_byte;
+    watchdog_cycles = 600000;
+    last = cells_per_cluster / 8 - 1;
+    masks = end_patterns();
+    load_patterns(masks);
+
+    // Give each pair of suffix ends, each single one, each prefix and each skip test a byte value
+    next_byte = 8'h40;
+    foreach (masks[m]) begin
+      logic [7:0] kept = first_two_of(masks[m]);
+      if (!pair_byte.exists(kept)) pair_byte[kept] = next_byte++;
+    end
+    for (int c = 0; c < CLUSTERS; c++) begin
+      foreach (pair_byte[kept]) do_write(class_addr(c, pair_byte[kept]), 32'(kept) << 16);
+      for (int k = 0; k < 8; k++) begin
+        do_write(class_addr(c, ONE_SUFFIX_BYTE + k), 32'h1 << (16 + k));
+        do_write(class_addr(c, "h" + k), 32'h1 << k);
+        do_write(bounds_addr(c, HELD_ENTRY + k), bounds_word(1, 1));
+      end
+      do_write(class_addr(c, "s"), 32'h1 << 11);
+      do_write(class_addr(c, "t"), 32'h1 << 15);
+      for (int k = 0; k < 8; k++) add_suffix_end(c, 8 * last + k, 16 + k, HELD_ENTRY + k);
+    end
+
+    for (int group = last - 1; group >= 0; group--) begin
+      byte_queue_t payload;
+      do_note($sformatf("group %0d of every cluster", group));
+
+      // Load the prefix ends first as two rules of an optional start and two optional cells before
+      // an end, so cells 3 and 7 match a byte only through the skips of the three cells ahead
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int k = 0; k < 8; k++) begin
+          int index = 8 * group + k;
+          do_write(action_addr(c, index % 256),
+                   action_word(ACTION_PREFIX, (c << 7) | (HELD_ENTRY + k), 16'h2400 + 16'h100 * c + index));
+          do_write(cell_addr(c, index), cell_word(8 + k, 1, (k % 4 == 3) ? QUANT_ONE : QUANT_OPTIONAL, k % 4 == 0,
+                                                  k % 4 == 3, 1, 0, k % 4 == 3));
+        end
+      end
+      send_text("s3t7", 16'h0D00 + 4 * group);
+      do_drain(3000, $sformatf("group %0d of every cluster, skips", group));
+
+      // Make every cell a held prefix end of its own
+      for (int c = 0; c < CLUSTERS; c++)
+        for (int k = 0; k < 8; k++) do_write(cell_addr(c, 8 * group + k), cell_word(k, 1, QUANT_ONE, 1, 1, 1, 0, 1));
+
+      // Send every pattern, each followed by the pair of suffix ends of its first two positions
+      payload.delete();
+      foreach (masks[m]) begin
+        payload.push_back(PATTERN_BYTE + m);
+        payload.push_back(pair_byte[first_two_of(masks[m])]);
+      end
+      send_bytes(payload, 16'h0D00 + 4 * group + 1, MODE_SINGLE, 3);
+
+      // Send each prefix right behind the suffix end that reads the prefix before it
+      for (int k = 0; k < 8; k++) begin
+        send_text($sformatf("%c", "h" + k), 16'h0D00 + 4 * group + 2, MODE_FULL, 10, 0);
+        for (int i = 0; i < 3; i++)
+          send_text($sformatf("%c%c", ONE_SUFFIX_BYTE + k, "h" + k), 16'h0D00 + 4 * group + 2, MODE_FULL, 10, 0);
+        send_text($sformatf("%c", ONE_SUFFIX_BYTE + k), 16'h0D00 + 4 * group + 2, MODE_FULL, 10, 1);
+      end
+      do_drain(3000, $sformatf("group %0d of every cluster", group));
+    end
+    do_check_counters("held_prefixes");
   endfunction
 
   // Eight end cells in every group of one column of every cluster
