@@ -71,11 +71,11 @@ applied, and every one failed the run.
    * - 97
      - line 276, bits 3 and 4 of the suffix pick, cluster 2, group 19
      - ``group_hits`` (main)
-     - 31 terms and stuck values (25 on the first version of the run), all failed
+     - 43 terms and stuck values (37 on the first version of the run), all failed
    * - 100
      - line 274, cluster 2, group 21
      - ``group_hits`` (main)
-     - 30 terms, ports and stuck values, all failed but the four that change
+     - 30 terms, ports and stuck values, all failed but three that change
        nothing (the constant 0 that starts ``below_any``)
    * - 102
      - line 276, cluster 2, group 3
