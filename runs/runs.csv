@@ -63,3 +63,5 @@ cluster-22,rem_cluster,192,flat,kit update sign-off,45138,6172.2,53.99,7665.3,66
 slice-32u1,rem_slice,192,hierarchical,kit update round one (routed),44578,,81,,,-0.7,-0.7,6.0,0,0,make slice-update1 SLICE_CORES=8 on slice-30e with the updated kit and cluster-22's views: -38.1 ps at 31 endpoints and -2.0 ps hold before; 1 scan flop upsized for slew; 2 hold buffers; 7 threshold swaps and 1 upsizing; 1 clock buffer; 1 port buffer on the last wire into scan_out[3]; 48 nets rerouted to 0 violations in 17 min 38 s; figures from the repair session
 slice-32u2,rem_slice,192,hierarchical,kit update round two (routed),44578,,81,,,6.7,0.0,6.0,0,0,make slice-update2: +0.7 ps before; 2 threshold swaps, no net rerouted; signoff run -j 10 signoff/rem_slice_update.toml: setup -12.8 ps (SS func) at report_ready into u_merge/u_output_gate, which the repair session timed at +20.2 ps because it read the SDC before the SPEF
 slice-32u3,rem_slice,192,hierarchical,kit update round three (signed off),44578,,81,,,5.5,0.0,6.7,0,0,make slice-update3 with the SPEF read first: -12.8 ps before; 2 threshold swaps, no net rerouted; cells added 4 removed 0 resized 13 (sign-off's frozen figures); signoff run -j 10 --record signoff/rem_slice_update.toml: SIGNOFF PASS with 30 passed in 44 min, but flat timing (own script) read -7.9 ps setup (SS func) from s_axis_tvalid into u_ingress/g_entry[1].u_gate, where the top alone read +5.4 ps; (setup +5.5 ps SS, hold +6.7 ps FF; worst slew 319.5 of 320 ps at FF; clock slew 53.9 ps; port skew 42.4 ps; IR 1.47% VDD and 1.41% VSS)
+cluster-23,rem_cluster,192,flat,rebuild (routed),45138,6172.2,53.99,7665.3,66.1,6.3,0.0,8.4,0,0,make signoff in a fresh clone of aa41a6c on a new host (partition step 2 h 54 min; detailed route 2 h 17 min on 14 threads against 1 h 3 min in cluster-21); 16,509 violations after the first pass and the same repair swaps as cluster-20 (-0.7 to +6.3 ps); figures from the flow's repair log; runs/signoff_02_rebuild.rst
+cluster-24,rem_cluster,192,flat,kit update sign-off,45138,6172.2,53.99,7665.3,66.1,15.2,0.0,10.0,0,0,make cluster-update NUM_CORES=4 on cluster-23 with the stage that reads the SPEF before the SDC: the same 11 threshold swaps as cluster-22 from -16.5 ps; signoff run -j 4 signoff/rem_cluster_update.toml (inside make signoff; 100 min beside the top's build): SIGNOFF PASS with 30 passed and its 21 recorded figures equal (setup +15.2 ps SS; hold +10.0 ps FF; clock slew 54.9 ps; port skew 39.5 ps; IR 0.51%); own checks of the update partition pass; runs/signoff_02_rebuild.rst

@@ -17,8 +17,10 @@ The frozen design is commit `9200e58` (tag `frozen`). Its clean
 capacitance times 1.10, and no cell below unit drive or SLVT flip-flop) is
 taken by ECO on those databases. The frozen netlists hold no banned cell, so
 the ECO is timing repair on the higher capacitance. The partition's ECO
-database gives `SIGNOFF PASS` with 29 passed on the updated kit after 11
-threshold swaps (cluster-22, `runs/cluster_11_kit_update.rst`). The top's
+database gives `SIGNOFF PASS` with 30 passed on the updated kit after 11
+threshold swaps (cluster-22, `runs/cluster_11_kit_update.rst`, built again
+with the same figures as cluster-24 from a clean checkout,
+`runs/signoff_02_rebuild.rst`). The top's
 third ECO round gave `SIGNOFF PASS` with 30 passed (slice-32u3,
 `runs/slice_24_kit_update.rst`) but failed the own flat timing check by
 7.9 ps, and its fourth round (slice-32) was built and not yet signed off.
@@ -58,7 +60,7 @@ figures, and shift setup has 9 ns or more to spare at every corner.
 | Equivalence | final netlist equal to the synthesized one and the RTL | `equiv` and `rtl` pass (cluster-20, slice-30e) | `equiv` and `rtl` pass against the frozen netlists and RTL (cluster-22, slice-32u3) |
 | Detailed route | no violation | 0 at both levels (cluster-20, slice-30e) | no net rerouted in the partition; 48 nets at the top to 0 (cluster-22, slice-32u1) |
 | Scan shift through every chain (own script) | every chain shifts | 20 chains at the top and 4 in the partition (slice-30e with cluster-20) | 4 partition chains and 20 top chains on an earlier build of the top's first rounds, with the chains of slice-32u3 (`runs/checks_05_update_checks.rst`); slice-32 not run |
-| Sign-off | `SIGNOFF PASS` at each level | 28 and 30 passed in a clean `make signoff` (cluster-21, slice-31) | 29 passed (cluster-22) and 30 passed (slice-32u3, which fails flat timing); slice-32 not run |
+| Sign-off | `SIGNOFF PASS` at each level | 28 and 30 passed in a clean `make signoff` (cluster-21, slice-31) | 29 passed (cluster-22), 30 passed with the outline goal (cluster-24, the same figures), and 30 passed (slice-32u3, which fails flat timing); slice-32 not run |
 
 Figures from runs name the run in `runs/runs.csv`, where each run that decided
 something has a record.
@@ -93,41 +95,52 @@ by sign-off's `[frozen]` figures:
 
 ## Open items
 
-- Release 1.0 is not declared. `make signoff` now builds the frozen and
-  kit-update databases of both levels, runs the four sign-off
-  configurations and the own checks of each database set, and builds the
-  hand-off views, in two lanes (`scripts/make_signoff.sh`). It has not run
-  from a clean checkout yet, so the lane times, the rebuild of the frozen
-  databases unchanged beside the new ECO scripts (final netlist and DEF
-  digests against cluster-21 and slice-31) and `signoff run --release` on
-  the kit-update configurations are not shown. By the runs so far its
-  critical path is about 6 h 30 min on a free machine: frozen partition
-  1 h 25 min, frozen top 1 h 56 min, the top's kit update about 1 h in four
-  rounds, its sign-off 44 min, then flat timing and idle power.
-- The partition's kit-update database (cluster-22) was built by the stage as
-  of `85d997a`, which read the SDC before the SPEF. The stage now reads the
-  SPEF first, and the next `make signoff` rebuilds the partition with it.
+- The top's kit update is not closed. Its third round (slice-32u3)
+  signs off but fails flat timing by 7.9 ps on the stream inputs into
+  `u_ingress`, and its fourth round (slice-32, repaired to a 20 ps setup
+  target, +22.0 ps in its own session) lost its sign-off and own checks
+  when the build host was replaced and the build folder with it. The next
+  `make signoff` builds it again.
+- Release 1.0 is not declared. `make signoff` (`scripts/make_signoff.sh`)
+  builds the frozen and kit-update databases of both levels, runs the four
+  sign-off configurations and the own checks of each database set, and
+  builds the hand-off views. Its run from a clean checkout of `aa41a6c`
+  (`runs/signoff_02_rebuild.rst`) rebuilt the frozen partition as
+  cluster-20 and the partition's kit update as cluster-22, but on the new
+  host detailed routing took 2 h 17 min at the partition against 1 h 3 min
+  before, and the frozen top's detailed routing had not ended after 1 h 13 min at 12:55 (57 min in slice-31). So its critical path (frozen partition, frozen top,
+  the top's kit update, its sign-off, flat timing and idle power) does not
+  fit in one session on this host, and the lane times of the later steps,
+  `signoff run --release` and `make handoff` on the kit-update databases
+  are not shown.
 - The top's worst slew after the kit update is 319.5 ps against the 320 ps
   limit at FF, on a bank's internal net (slice-32u3).
-- The top's own bench catches 86.7% of all mutants and 70.0% of control
+- The top's own bench caught 86.7% of all mutants and 70.0% of control
   ones on the default draw, exactly at the release bars, and 93.3% and 90.0%
-  with the extra bench (`runs/checks_04_bench_budget.rst`). `group_hits`
-  reaches three positions of each group of every cluster, so faults at other
-  positions are caught only by the extra runs `hit_order` and
-  `group_sweep`. On a second draw (seed 2) the own bench catches 76.7% and
-  50.0%, and ten mutants survive every run, eight of them tied to one cell
-  or one group position; none has a test yet. The four survivors of the
-  default draw (7, 23, 95, 97) are explained in
+  with the extra bench (`runs/checks_04_bench_budget.rst`). `group_hits` now
+  loads all eight cells of a group as suffix ends, one column of each
+  cluster in the main bench and the other two in the extra bench, and the
+  extra run `held_prefixes` loads every cell as a held prefix end. Applied
+  by hand, the main bench now catches the seed-2 survivors 97, 100 and 107,
+  the extra bench 2, 29, 30, 32, 102 and 104, and 108 (`active_tail[0]`,
+  which only keeps the clusters clocked while idle) is caught by no run
+  (`runs/checks_06_seed_two_survivors.rst`). The mutant check of the
+  default draw and of seed 2 has not been run on the new bench, so the
+  own-bench figures above are of the old one, and the old run's faults 27
+  and 29 of the default draw were not tried on it. The four survivors of
+  the default draw (7, 23, 95, 97) are explained in
   `runs/checks_02_mutant_survivors.rst`: one is proved equal to the
   original (`tests/proofs/hit_queue_mutant.sh`), one only moves an APB
   answer by one wait state, and two change a context register that every
   packet's first byte loads again.
 - Flat timing's shift-mode sessions read the kit's own flop libraries, with
   which OpenSTA passes no clock through a clock gate held open, so 8,359 of
-  the top's 9,138 scan inputs have no hold check there
-  (`runs/slice_22_hold_buffers.rst`). Sign-off times them. Flat timing also
-  reads both of the kit's `SIMPLE_RVT_FF` files (`211120` and `250407`),
-  and which one it links was not checked.
+  the top's 9,138 scan inputs had no hold check there
+  (`runs/slice_22_hold_buffers.rst`). Sign-off times them. The check now
+  reads copies of the flop files without the clock gates' `when`
+  conditions, reads only the platform's `SIMPLE_RVT_FF` file (`211120`),
+  and fails on any SI pin without a hold check, but it has not yet run on a
+  database in that form.
 - The top's hold buffers: the clock tree takes 5,670 and global route 1,285
   more on the partition views with on-chip variation, and the repair rounds
   add few. The frozen final database holds 6,955 (`BUFx2_ASAP7_75t_R`) in
@@ -192,7 +205,7 @@ Other targets:
 | `make cluster-update-typical`, `make slice-update-typical` | the typical corner on a kit-update database's final extraction |
 | `make slice-image-update` | picture of the kit update's routed top |
 | `make handoff` | the hand-off views in `build/handoff/` from the kit-update databases (`HANDOFF_FROM=frozen` for the frozen ones), ending with a check that times every mode and corner with the written SDC and the sign-off one; `make handoff-check-fault` shows that check failing on a changed SDC, a renamed model and pin, and a wrong partition GDS |
-| `make signoff` | both levels, frozen and kit update, from a clean checkout to GDS, the four sign-off runs, the own checks of each database set (`scripts/signoff_all.sh`, `scripts/own_checks.sh`) and the hand-off views, in two lanes (`scripts/make_signoff.sh`) at the recorded thread counts (frozen partition 14, frozen top 12, kit-update top 8); not part of CI, and not yet run in this form |
+| `make signoff` | both levels, frozen and kit update, from a clean checkout to GDS, the four sign-off runs, the own checks of each database set (`scripts/signoff_all.sh`, `scripts/own_checks.sh`) and the hand-off views, in two lanes (`scripts/make_signoff.sh`) at the recorded thread counts (frozen partition 14, frozen top 12, kit-update top 8); not part of CI; its one run from a clean checkout reached the frozen top (`runs/signoff_02_rebuild.rst`) |
 | `make selftest` | every own check, the banned-cell query and the kit script failing on a damaged copy (`scripts/selftest.sh`); not part of `make signoff` |
 | `make checks-frozen`, `make checks-update` | the own checks of one database set (`scripts/own_checks.sh SET [GROUP]`), with a verdict per check and a summary under `build/checks/SET/` |
 | `python3 tests/gen_cases.py` | regenerate the bench's cases from the model |
