@@ -522,7 +522,8 @@ none of the 209 banned masters (0 of 49,417 instances in cluster-20 and 0
 of 38,917 in slice-30e, by the banned-cell query on the kit script's list),
 so the ECO replaces no banned cell and only repairs the timing lost to the
 new capacitance. The partition's ECO is done (cluster-22,
-``runs/cluster_11_kit_update.rst``). Re-extracted with the updated rules,
+``runs/cluster_11_kit_update.rst``, built again with the same figures as
+cluster-24, ``runs/signoff_02_rebuild.rst``). Re-extracted with the updated rules,
 the frozen partition fell from +6.3 ps to -16.5 ps of setup at SS, and 11
 threshold swaps, with no cell added, removed or moved, brought it to a
 sign-off pass at +15.2 ps setup and +10.0 ps hold. The top's ECO and the
