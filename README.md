@@ -124,8 +124,12 @@ by sign-off's `[frozen]` figures:
   by hand, the main bench now catches the seed-2 survivors 97, 100 and 107,
   the extra bench 2, 29, 30, 32, 102 and 104, and 108 (`active_tail[0]`,
   which only keeps the clusters clocked while idle) is caught by no run
-  (`runs/checks_06_seed_two_survivors.rst`). The mutant check of the
-  default draw and of seed 2 has not been run on the new bench, so the
+  (`runs/checks_06_seed_two_survivors.rst`). Sign-off's bench check on the
+  new bench passes but notes 42 s for the main runs against their 40 s, at a
+  load average near 18 beside the top's router (`signoff run
+  signoff/rem_slice.toml --only design,bench,coverage,mutants -j 2`, started
+  at 11:56), so the budget's margin is not shown. The mutant check of the
+  default draw and of seed 2 has not finished on the new bench, so the
   own-bench figures above are of the old one, and the old run's faults 27
   and 29 of the default draw were not tried on it. The four survivors of
   the default draw (7, 23, 95, 97) are explained in
