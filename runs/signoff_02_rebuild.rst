@@ -128,20 +128,36 @@ Lane times
      - 38 min on 6 threads (cluster-22)
    * - ``signoff_all.sh frozen rem_cluster`` (4 threads)
      - 12:51
-     - running at 12:55
+     - still running at 13:50, with 9 of its checks done
      - 24 min on 8 threads
    * - ``make slice-eco SLICE_CORES=12``
      - 10:59
-     - in detailed routing at 12:55
+     - still in detailed routing at 13:50
      - 1 h 56 min
 
 The frozen top reached detailed routing at 11:42, 43 min after it started,
 and its router's first pass ended at about 12:15 with 14,708 violations.
-At 12:55 it was in the router's first optimization pass, 1 h 13 min into
-detailed routing, which took 57 min in slice-31. The steps after it in the top lane (the top's kit update, its
+At 13:46, 2 h 4 min into detailed routing (57 min in slice-31), it was in
+the router's third optimization pass, after 2,278 and 1,761 violations at
+the end of the first two. The steps after it in the top lane (the top's kit update, its
 sign-off and own checks, and ``make handoff``) and the frozen top's
 sign-off did not run in this session, and neither did
-``signoff run --release``. The partition's sign-off ran at a lower
+``signoff run --release``. The partition's kit-update sign-off ran at a lower
 scheduling priority for part of its time, to leave the cores to the top's
 router.
 
+
+The function checks of the top on the bench as changed after ``aa41a6c``
+(``signoff run signoff/rem_slice.toml --only design,bench,coverage,mutants
+-j 2``, started at 11:56 at a lower priority beside these steps) passed the
+bench and coverage checks, with the note that the main runs took 42 s
+against their 40 s at a load average near 18. Its mutant check had not
+ended at 13:50.
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 4433 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 5484 s
+           note: lines: 99.4% by the design's own bench alone, which is what binds at a release
+           note: branches: 98.7% by the design's own bench alone, which is what binds at a release

@@ -108,7 +108,7 @@ by sign-off's `[frozen]` figures:
   (`runs/signoff_02_rebuild.rst`) rebuilt the frozen partition as
   cluster-20 and the partition's kit update as cluster-22, but on the new
   host detailed routing took 2 h 17 min at the partition against 1 h 3 min
-  before, and the frozen top's detailed routing had not ended after 1 h 13 min at 12:55 (57 min in slice-31). So its critical path (frozen partition, frozen top,
+  before, and the frozen top's detailed routing had not ended after 2 h 4 min (57 min in slice-31), when this run was left at 13:50. So its critical path (frozen partition, frozen top,
   the top's kit update, its sign-off, flat timing and idle power) does not
   fit in one session on this host, and the lane times of the later steps,
   `signoff run --release` and `make handoff` on the kit-update databases
