@@ -365,17 +365,21 @@ not hold the payload or the APB master quiet during a reset.
    * - ``rst_n``
      - ``s_axis_tready`` and ``report_valid`` fall at once. Match states,
        cell enable bits, queues, FIFOs, status counters, the packet counter
-       and the position stores are cleared. The internal core reset lasts at
-       least 16 cycles after the release, then the position-store clear holds
-       ``s_axis_tready`` low for up to 130 more cycles
-       (``STATUS.CLEAR_BUSY`` is 1). The class, action and bounds tables,
-       the other cell configuration bits and the APB slave are kept.
+       and the position stores are cleared. The internal core reset ends
+       18 to 19 cycles after the release, then the position-store clear
+       holds ``s_axis_tready`` low for 129 more cycles
+       (``STATUS.CLEAR_BUSY`` is 1), so it rises at most 148 cycles after
+       the release. The class, action and bounds tables, the other cell
+       configuration bits and the APB slave are kept.
      - A beat offered in the first cycle in which ``s_axis_tready`` is high
        is accepted and matched. An APB access that starts while ``rst_n`` is
-       asserted completes with ``apb_slverr`` and no effect. One that starts
-       within three ``pclk`` cycles of the release either completes with
-       ``apb_slverr`` and no effect or is carried out. A later one waits for the internal reset to end and is
-       carried out.
+       asserted completes with ``apb_slverr`` and no effect. One in flight at
+       the assertion completes with ``apb_slverr``, unless the core had
+       already answered it, which can complete normally up to three ``pclk``
+       cycles after the assertion. One that starts within three ``pclk``
+       cycles of the release either completes with ``apb_slverr`` and no
+       effect or is carried out. A later one waits for the internal reset to
+       end and is carried out.
    * - ``presetn``
      - ``apb_ready`` is low. The APB slave returns to idle, its request is
        dropped and ``CONTROL.INJECT`` is cleared. The core domain is kept,

@@ -151,8 +151,8 @@ Payload
 A beat transfers on a rising edge of ``clk`` at which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. ``s_axis_tready`` is low while any cluster
 raises ``hit_hiwater`` (as registered at the top), while the report FIFO is
-full (as registered), while the core is in reset, and while the position
-store is cleared. It is forced low
+full (as registered), while its two-beat skid buffer is full, while the core
+is in reset, and while the position store is cleared. It is forced low
 combinationally by the asynchronously asserted ``rst_n``.
 
 The kept bytes of a packet are numbered from 0 (the offset), modulo 65,536.
@@ -198,7 +198,9 @@ on ``clk``.
    * - ``clk_active``
      - in
      - 1
-     - Root clock-gate enable, captured by one register on the ungated clock
+     - Root clock-gate enable, captured by one register on the ungated
+       clock. Must be high in the cycle before a slot and in the slot's
+       cycle, and while ``hit_busy`` is high.
    * - ``scan_en``
      - in
      - 1
@@ -255,7 +257,10 @@ on ``clk``.
    * - ``cfg_rdata``
      - out
      - 34
-     - Read data with ``cfg_rvalid``, don't care for a write
+     - Read data with ``cfg_rvalid``, don't care for a write: the cell
+       word in bits 15:0 (target 0), the class vector in 31:0 (1), the
+       whole action entry with its check bits in 33:28 (2), or the status
+       counter in 15:0 (3), with zeros above
    * - ``hit_valid``
      - out
      - 1
@@ -345,8 +350,6 @@ lowers it when its input queue for that cluster (8 entries) has 4 or fewer
 free entries, or when its report queue for that cluster (4 entries) is not
 empty. The requests already launched always find room, so the top never
 refuses a request.
-
-The top holds ``clk_active`` high while any cluster's ``hit_busy`` is high.
 
 Register map
 ------------
@@ -549,9 +552,10 @@ write. Check bit 28 + *k* (*k* from 0 to 5) is the XOR of the entry bits *k*,
 *k* + 6, *k* + 12, *k* + 18 and *k* + 24 that lie below bit 28, so every group
 including its check bit has even parity. While ``CONTROL.INJECT`` is 1, a
 write stores bit 28 inverted. A hit whose entry fails any of the six checks
-is dropped and counted in ``CHECK_ERRORS``. A hit whose code is none is
-discarded without a count. An APB read returns bits 27:0, with bits 31:28 at
-0, and never reports a check failure. The action table has no reset.
+is dropped and counted in ``CHECK_ERRORS``, whatever its code. A hit whose
+entry passes and whose code is none is discarded without a count. An APB
+read returns bits 27:0, with bits 31:28 at 0, and never reports a check
+failure. The action table has no reset.
 
 Bounds and position entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -763,8 +767,11 @@ acknowledging it if the request fell meanwhile.
 * An access that starts while ``rst_n`` is asserted completes with
   ``apb_slverr`` and has no effect.
 * An access in flight when ``rst_n`` is asserted completes with
-  ``apb_slverr``. A write that the core had already carried out stays done,
-  unless the reset clears what it wrote.
+  ``apb_slverr``, unless the core had already answered it: its answer still
+  crossing to ``pclk`` completes it normally up to three ``pclk`` cycles
+  after the assertion, a read with the value from before the reset. A write
+  that the core had already carried out stays done, unless the reset clears
+  what it wrote.
 * A request that is already high when the core leaves reset is answered with
   an error and not carried out.
 * The APB side sees the core's reset through a synchronizer. An access that
@@ -784,9 +791,10 @@ acknowledging it if the request fell meanwhile.
 Position-store clear after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The internal core reset ends at least 16 cycles after ``rst_n`` is released
-and its synchronizer has seen the release. Every bank then writes its 128
-entries invalid, one a cycle. ``STATUS.CLEAR_BUSY`` is 1 and
-``s_axis_tready`` is low until the clear has ended, at most 130 cycles after
-the internal reset. A beat offered in the first cycle in which
-``s_axis_tready`` is high is accepted and matched normally.
+The internal core reset ends 18 to 19 cycles after ``rst_n`` is released
+(its synchronizer, 16 cycles of hold and one register). Every bank then
+writes its 128 entries invalid, one a cycle. ``STATUS.CLEAR_BUSY`` is 1 and
+``s_axis_tready`` is low until the clear has ended, 129 cycles after the
+internal reset and at most 148 cycles after ``rst_n`` is released. A beat
+offered in the first cycle in which ``s_axis_tready`` is high is accepted
+and matched normally.

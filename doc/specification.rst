@@ -133,9 +133,9 @@ Action table
 An ejected hit reads its entry in the action table (256 words of 34 bits,
 single port), addressed by the action index. The entry holds a rule ID, a
 counter index, an action code and six check bits. A hit whose entry fails the
-check is dropped and counted, and a hit whose action is none is discarded
-silently. The cluster sends the decoded request to the top with its flow,
-packet number and offset. A configuration access to the action table takes
+check is dropped and counted, whatever its code, and a hit whose entry passes
+and whose action is none is discarded silently. The cluster sends the decoded
+request to the top with its flow, packet number and offset. A configuration access to the action table takes
 the port for one cycle and the hit waits.
 
 Counter crossbar and banks
@@ -417,7 +417,7 @@ hold margin.
 
 ``rst_n`` and ``presetn`` are active low. Each has a synchronizer that asserts
 asynchronously and releases synchronously in its own clock domain, and the
-internal core reset lasts at least 16 cycles after ``rst_n`` is released.
+internal core reset ends 18 to 19 cycles after ``rst_n`` is released.
 Every other register resets synchronously, because ASAP7 has no scan
 flip-flop with an asynchronous reset. The clusters receive the internal core
 reset on their ``rst_n`` port as a synchronous reset.
@@ -449,8 +449,9 @@ effect, and neither reset changes the other domain.
        already taken.
 
 After a core reset the position-store clear holds ``s_axis_tready`` low for a
-further 128 cycles. APB accesses during a reset, and the handshake rules that
-keep them safe, are given in *Interface*.
+further 129 cycles. The first beat after a core reset starts a new packet.
+APB accesses during a reset, and the handshake rules that keep them safe, are
+given in *Interface*.
 
 Clock gating
 ------------
@@ -483,8 +484,9 @@ test enable on ``scan_en``.
    * - Bank pipeline
      - A valid request
 
-The ingress raises ``clk_active`` two cycles before the first slot reaches a
-partition and holds it while slots are in flight, while a configuration
+The ingress raises ``clk_active`` in time for the first slot on the
+partitions' ports (the partition's port table gives the cycles in which it
+must be high) and holds it while slots are in flight, while a configuration
 access is pending, while any cluster's ``hit_busy`` is high, and while the
 core is in reset. Every gate enable is forced on while its domain's reset is
 asserted, so a synchronous reset reaches every register. The one exception is

@@ -100,7 +100,9 @@ by sign-off's `[frozen]` figures:
   `u_ingress`, and its fourth round (slice-32, repaired to a 20 ps setup
   target, +22.0 ps in its own session) lost its sign-off and own checks
   when the build host was replaced and the build folder with it. The next
-  `make signoff` builds it again.
+  `make signoff` builds it again. The idle ratio of a kit-update top has not
+  been obtained. Both misses of the own checks stand in `signoff/pending`
+  (`flat_timing`, `idle_power`) with their figures.
 - Release 1.0 is not declared. `make signoff` (`scripts/make_signoff.sh`)
   builds the frozen and kit-update databases of both levels, runs the four
   sign-off configurations and the own checks of each database set, and
