@@ -187,10 +187,11 @@ name = "fakeram7_256x34"
 # to make room for group_hits, so they run only with the coverage and mutant checks. The hit
 # checker binds to the spine's crossbar and the stream check to the spine itself, which a netlist
 # no longer has, so drops, counters and backlog, which fill the crossbar's queues and the report
-# FIFO, run here with them. group_hits loads all eight cells of a group as suffix ends, which takes
-# about 1,900 APB accesses for every group of every cluster, so the main run covers one column of
-# each cluster and +column=1 and 2 cover the others. held_prefixes (about 24 s) loads every cell
-# but those of the last group as a held prefix end, and as an optional cell ahead of an end.
+# FIFO, run here with them. group_hits loads all eight cells of a group as held ends and then as
+# suffix ends, which takes about 2,600 APB accesses for every group of every cluster, so the main
+# run covers rounds 7 to 4 of one column of each cluster, and the three runs here the other rounds
+# and columns. held_prefixes (about 24 s) loads every cell but those of the last group as a held
+# prefix end, and as an optional cell ahead of an end.
 [[extra_bench]]
 top = "rem_slice_tb"
 files = ["tb/rem_tb_pkg.sv", "tb/rem_slice_tb.sv", "tb/rem_hit_check.sv", "tb/rem_stream_check.sv"]
@@ -198,7 +199,8 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=offset_wrap", "+test=long_hold", "+test=backlog", "+test=hit_order", "+test=drops", "+test=counters",
             "+test=operators", "+test=random", "+test=group_sweep +column=0", "+test=group_sweep +column=1",
-            "+test=group_sweep +column=2", "+test=group_hits +column=1", "+test=group_hits +column=2",
+            "+test=group_sweep +column=2", "+test=group_hits +first_round=3 +last_round=0",
+            "+test=group_hits +column=1 +last_round=0", "+test=group_hits +column=2 +last_round=0",
             "+test=held_prefixes"]
 
 # Unread ports

@@ -924,19 +924,72 @@
              action_word(ACTION_SUFFIX, (cluster << 7) | entry, 16'h2000 + 16'h100 * cluster + index));
   endfunction
 
-  // All eight cells as suffix ends in one column of eight groups of each cluster, column N plus the
-  // cluster number, from the column's last group to its first, so the groups of earlier rounds lie
-  // further down the array. Every pattern hits two or three ends of the group under test, so those
-  // groups only count third hits. A held prefix at cell 0 is released by the group under test, since
-  // the groups between are empty. Each pattern follows the lead byte, which hits that prefix alone,
-  // and with bounds of exactly 1 every kept suffix end reports. A byte that hits the prefix and one
-  // suffix end reports only if the suffix moves ahead of the held prefix.
+  // Send every pattern behind the lead byte, then the lead byte and each end with the prefix, then
+  // four patterns in one beat. An end at position 0 would meet an unheld prefix of its own byte in
+  // group 0.
+  function automatic void send_group_patterns(mask_queue_t masks, int round, bit first_group, int flow);
+    byte_queue_t payload;
+    foreach (masks[m]) begin
+      payload.push_back(LEAD_BYTE);
+      payload.push_back(PATTERN_BYTE + m);
+    end
+    payload.push_back(LEAD_BYTE);
+    for (int k = first_group ? 1 : 0; k < 8; k++) payload.push_back(ONE_SUFFIX_BYTE + k);
+    send_bytes(payload, flow, MODE_SINGLE, 3);
+
+    payload.delete();
+    for (int m = 0; m < 4; m++) begin
+      payload.push_back(LEAD_BYTE);
+      payload.push_back(PATTERN_BYTE + 8'((7 * round + 13 * m) % masks.size()));
+    end
+    send_bytes(payload, flow + 1, MODE_FULL, 20);
+  endfunction
+
+  // Group of one cluster in a round, or -1 past the last group
+  function automatic int round_group(int column, int cluster, int round);
+    int columns;
+    int group;
+    columns = (cells_per_cluster / 8 + 7) / 8;
+    group = 8 * ((column + cluster) % columns) + round;
+    return (group < cells_per_cluster / 8) ? group : -1;
+  endfunction
+
+  // Action entries of a round's ends, each a suffix request on the cluster's own entry. Written
+  // beside the stream of the round before, since no loaded cell uses them yet.
+  function automatic void load_round_actions(int column, int round, bit concurrent);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      int group;
+      group = round_group(column, c, round);
+      if (group < 0) continue;
+      for (int k = (group == 0) ? 1 : 0; k < 8; k++)
+        do_write(action_addr(c, (8 * group + k) % 256),
+                 action_word(ACTION_SUFFIX, (c << 7) | SUFFIX_ENTRY, 16'h2000 + 16'h100 * c + 8 * group + k), concurrent);
+    end
+  endfunction
+
+  // Every cell of one column of eight groups of each cluster, column N plus the cluster number, from
+  // the column's last group to its first, so the groups of earlier rounds lie further down the array.
+  // Every pattern hits two or three ends of the group under test, so those groups only count third
+  // hits. Each pattern follows the lead byte, which hits a held prefix at cell 0 alone, and each end
+  // is a suffix request on bounds of exactly 1, so an end reports only if its request reaches the
+  // bank right behind the prefix of the byte before.
+  //
+  // A round loads the group's eight cells as held ends without the suffix flag first. They are
+  // released with the prefix by the group of the round before, or at the tail, which leaves them in
+  // the prefix's order, so a byte that hits the prefix and one end reports nothing. The same cells
+  // then take the suffix flag and release the prefix themselves. A byte that hits the prefix and one
+  // suffix end now reports, since the suffix moves ahead of the held prefix.
+  //
+  // Rounds 7 to 4 are the default. A round costs about 100 APB accesses and 10,000 cycles, so the
+  // other rounds and columns run in the extra bench.
   function automatic void build_group_hits();
     mask_queue_t masks;
     int column;
-    int columns;
+    int first_round;
+    int last_round;
     if (!$value$plusargs("column=%d", column)) column = 0;
-    columns = (cells_per_cluster / 8 + 7) / 8;
+    if (!$value$plusargs("first_round=%d", first_round)) first_round = 7;
+    if (!$value$plusargs("last_round=%d", last_round)) last_round = 4;
     masks = end_patterns();
     load_patterns(masks);
     for (int c = 0; c < CLUSTERS; c++) begin
@@ -946,42 +999,40 @@
       do_write(cell_addr(c, 0), cell_word(PREFIX_CLASS, 1, QUANT_ONE, 1, 1, 1, 0, 1));
       do_write(action_addr(c, 0), action_word(ACTION_PREFIX, (c << 7) | SUFFIX_ENTRY, 16'h2000 + 16'h100 * c));
     end
+    load_round_actions(column, first_round, 0);
 
-    for (int round = 7; round >= 0; round--) begin
-      byte_queue_t payload;
+    for (int round = first_round; round >= last_round; round--) begin
       int groups[CLUSTERS];
       bit first_group = 0;
+      for (int c = 0; c < CLUSTERS; c++) groups[c] = round_group(column, c, round);
 
-      // Load one group of each cluster. Group 0 has its prefix at cell 0, so it is not held there.
+      // Load one group of each cluster as held ends. Group 0 has its prefix at cell 0, so it is not
+      // held there.
       for (int c = 0; c < CLUSTERS; c++) begin
-        groups[c] = 8 * ((column + c) % columns) + round;
-        if (groups[c] >= cells_per_cluster / 8) continue;
+        if (groups[c] < 0) continue;
         if (groups[c] == 0) begin
           first_group = 1;
           do_write(cell_addr(c, 0), cell_word(PREFIX_CLASS, 1, QUANT_ONE, 1, 1, 1));
         end
-        for (int k = (groups[c] == 0) ? 1 : 0; k < 8; k++) add_suffix_end(c, 8 * groups[c] + k, k, SUFFIX_ENTRY);
+        for (int k = (groups[c] == 0) ? 1 : 0; k < 8; k++)
+          do_write(cell_addr(c, 8 * groups[c] + k), cell_word(k, 1, QUANT_ONE, 1, 1, 1, 0, 1));
       end
-      do_note($sformatf("groups %0d, %0d, %0d and %0d of clusters 0 to 3", groups[0], groups[1], groups[2], groups[3]));
+      do_note($sformatf("groups %0d, %0d, %0d and %0d of clusters 0 to 3, held ends", groups[0], groups[1],
+                        groups[2], groups[3]));
+      send_group_patterns(masks, round, first_group, 16'h0F40 + 2 * round);
+      do_drain(3000, $sformatf("round %0d, held ends", round));
 
-      // Send every pattern behind the lead byte, then each suffix end with the prefix. A suffix end
-      // at position 0 would meet an unheld prefix of its own byte in group 0.
-      foreach (masks[m]) begin
-        payload.push_back(LEAD_BYTE);
-        payload.push_back(PATTERN_BYTE + m);
+      // Give the same cells the suffix flag
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (groups[c] < 0) continue;
+        for (int k = (groups[c] == 0) ? 1 : 0; k < 8; k++)
+          do_write(cell_addr(c, 8 * groups[c] + k), cell_word(k, 1, QUANT_ONE, 1, 1, 1, 1));
       end
-      payload.push_back(LEAD_BYTE);
-      for (int k = first_group ? 1 : 0; k < 8; k++) payload.push_back(ONE_SUFFIX_BYTE + k);
-      send_bytes(payload, 16'h0F00 + 2 * round, MODE_SINGLE, 3);
-
-      // Send four patterns in one beat
-      payload.delete();
-      for (int m = 0; m < 4; m++) begin
-        payload.push_back(LEAD_BYTE);
-        payload.push_back(PATTERN_BYTE + 8'((7 * round + 13 * m) % masks.size()));
-      end
-      send_bytes(payload, 16'h0F00 + 2 * round + 1, MODE_FULL, 20);
-      do_drain(3000, $sformatf("round %0d", round));
+      do_note($sformatf("groups %0d, %0d, %0d and %0d of clusters 0 to 3, suffix ends", groups[0], groups[1],
+                        groups[2], groups[3]));
+      send_group_patterns(masks, round, first_group, 16'h0F00 + 2 * round);
+      if (round > last_round) load_round_actions(column, round - 1, 1);
+      do_drain(3000, $sformatf("round %0d, suffix ends", round));
     end
     do_check_counters("group_hits");
   endfunction
