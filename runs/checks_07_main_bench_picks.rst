@@ -4,7 +4,7 @@ Hit picks in the main bench
 The top's last mutant check of the default draw
 (``build/bench-work/mutants-default-07``) caught 93.3% of all mutants and
 90.0% of control ones with every bench, but 80.0% and 65.0% by the main bench
-alone, which is what binds at a release. Eight of the ten mutants that only
+alone, which is what binds at a release. Seven of the nine mutants that only
 the extra bench caught sit in the hit picks of ``rem_match_group``: the suffix
 pick and the leave count in groups that the main run of ``group_hits`` does
 not load (1, 27, 28), and the pick of ends without the suffix flag (29, 101,
@@ -47,9 +47,10 @@ main runs 44 s under the bench check at a load near 14
 (``bench-pick-1``), which noted them as over 40 s. The main run now keeps
 rounds 7 to 4 of its column in each cluster (``+first_round`` and
 ``+last_round``, 7 and 4 by default), and the extra bench runs rounds 3 to 0
-and all rounds of columns 1 and 2. A first try that sent the patterns one
-cycle apart instead of three lost a hit at the full hit queue of cluster 2
-(``QUEUE_DROPS`` read 1), so the spacing stays.
+and all rounds of columns 1 and 2. A first try with one idle cycle between
+the pattern bytes instead of three, together with the action writes beside
+the stream, lost a hit at the full hit queue of cluster 2 (``QUEUE_DROPS``
+read 1). With three idle cycles again the run passes.
 
 Results
 -------
