@@ -41,7 +41,7 @@ figures, and shift setup has 9 ns or more to spare at every corner.
 | Throughput | at least 7,920 Mb/s | 7,998 Mb/s on the workload (bench `workload`, slice-30e) | 7,998 Mb/s (slice-32u3) |
 | Rule-end hit to report port | at most 12 cycles | 11 (bench `latency`, slice-30e) | 11 (slice-32u3) |
 | Line and branch coverage | at least 90% | top 99.4% and 99.0% (slice-30e); partition 98.4% and 96.7% (cluster-20) | top 99.4% and 99.0% (slice-32u3); partition 98.4% and 96.7% (cluster-22) |
-| Mutants caught | 85% of all, 70% of control | top 93.3% and 90.0% with all runs (slice-30e); partition 100% and 100% (cluster-20) | top 93.3% and 90.0% with all runs, 86.7% and 70.0% by its own bench (slice-32u3, `build/bench-work/mutants-seed-default`); partition 100% and 100% (cluster-22) |
+| Mutants caught | 85% of all, 70% of control | top 93.3% and 90.0% with all runs (slice-30e); partition 100% and 100% (cluster-20) | top 93.3% and 90.0% with all runs, 80.0% and 80.0% by its own bench (RTL unchanged since the frozen design, `build/bench-work/bench-pick-mutants-default`); partition 100% and 100% (cluster-22) |
 | Partition size | about 26,000 cells | 45,138 synthesized cells at `CELLS_PER_CLUSTER` = 192 (cluster-14) | the same netlist, 0 cells added (cluster-22) |
 | Top's own size | about 15,000 cells (30,000 in the locked limits) | 28,924 synthesized cells, 26,919 without buffers and ties (slice-30e) | 4 cells added (slice-32u3) |
 | Utilization | 54% at floorplan, 2.5:1 | 53.99% at floorplan, 73.01 x 182.52 um (cluster-14); placed 66.1% partition, 82.2% top (cluster-20, slice-30e) | unchanged, 66.1% and 82.2% (cluster-22, slice-32u3) |
@@ -117,24 +117,21 @@ by sign-off's `[frozen]` figures:
   are not shown.
 - The top's worst slew after the kit update is 319.5 ps against the 320 ps
   limit at FF, on a bank's internal net (slice-32u3).
-- The top's own bench caught 86.7% of all mutants and 70.0% of control
-  ones on the default draw, exactly at the release bars, and 93.3% and 90.0%
-  with the extra bench (`runs/checks_04_bench_budget.rst`). `group_hits` now
-  loads all eight cells of a group as suffix ends, one column of each
-  cluster in the main bench and the other two in the extra bench, and the
-  extra run `held_prefixes` loads every cell as a held prefix end. Applied
-  by hand, the main bench now catches the seed-2 survivors 97, 100 and 107,
-  the extra bench 2, 29, 30, 32, 102 and 104, and 108 (`active_tail[0]`,
-  which only keeps the clusters clocked while idle) is caught by no run
-  (`runs/checks_06_seed_two_survivors.rst`). Sign-off's bench check on the
-  new bench passes but notes 42 s for the main runs against their 40 s, at a
-  load average near 18 beside the top's router (`signoff run
-  signoff/rem_slice.toml --only design,bench,coverage,mutants -j 2`, started
-  at 11:56), so the budget's margin is not shown. The mutant check of the
-  default draw and of seed 2 has not finished on the new bench, so the
-  own-bench figures above are of the old one, and the old run's faults 27
-  and 29 of the default draw were not tried on it. The four survivors of
-  the default draw (7, 23, 95, 97) are explained in
+- The top's own bench alone does not meet the release bar for mutants.
+  On the default draw it catches 80.0% of all mutants (bar 85%) and 80.0%
+  of control ones (bar 70%), and 93.3% and 90.0% with the extra bench
+  (`build/bench-work/bench-pick-mutants-default`,
+  `runs/checks_07_main_bench_picks.rst`). The old main bench's 86.7% came
+  from `group_hits` runs placed in the groups where that draw put its
+  faults. `group_hits` now loads each group's eight cells as held ends and
+  then as suffix ends, and the main run covers rounds 7 to 4 of one column
+  of each cluster. The group pick faults 1, 27, 28, 29 and 105 lie in
+  groups that only the extra runs load, because loading every group of
+  every cluster takes about 2,600 APB accesses of 100 cycles each, more
+  than the whole main bench. The nine main runs take 213,179 cycles and
+  35.9 s under the bench check, against the 40 s budget. The mutant check
+  with `--seed 2` and the coverage check have not run on this bench. The
+  four survivors of the default draw (7, 23, 95, 97) are explained in
   `runs/checks_02_mutant_survivors.rst`: one is proved equal to the
   original (`tests/proofs/hit_queue_mutant.sh`), one only moves an APB
   answer by one wait state, and two change a context register that every
