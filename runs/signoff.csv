@@ -68,16 +68,16 @@ rem_slice_update,bench_idle_start_ns,40788
 rem_slice_update,bench_last_column_entry_mbps,8000
 rem_slice_update,bench_report_latency_cycles,11
 rem_slice_update,bench_throughput_mbps,7998
-rem_slice_update,cell_area_um2,6281.15
+rem_slice_update,cell_area_um2,6280.8
 rem_slice_update,core_area_um2,75831
 rem_slice_update,die_area_um2,80901.6
 rem_slice_update,excepted_endpoints,383
 rem_slice_update,exceptions,15
-rem_slice_update,hold_slack_ns,0.006727
+rem_slice_update,hold_slack_ns,0.006934
 rem_slice_update,max_delays_ns,1
 rem_slice_update,period_ns,1
 rem_slice_update,power_mw,146.807
-rem_slice_update,setup_slack_ns,0.005475
+rem_slice_update,setup_slack_ns,0.019702
 rem_slice_update,synth_cells,28924
 rem_slice_update,timed_endpoints,38981
-rem_slice_update,wire_length_um,410896
+rem_slice_update,wire_length_um,410888
