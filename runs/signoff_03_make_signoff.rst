@@ -225,3 +225,26 @@ sign-off group after it. ``make handoff`` and ``signoff run --release``
 were not run. The critical path (frozen partition, frozen top, the top's
 kit update, its sign-off and own checks) took about 5 h 40 min on this
 host.
+
+Flat timing's fault runs
+------------------------
+
+``tests/faults/flat_timing.sh`` on slice-34's routed top before repair and
+cluster-25 missed its first case with the check as committed in
+``a1982af``. With the top's parasitics 200 times too heavy, 10 SI pins read
+hold slacks above 1e6 ps, which the check took for pins without a hold
+check, so it failed on them before it reported setup. The check now takes a
+pin as unchecked only at the tool's infinite slack (above 1e20 ps), and the
+fault run on the same files catches all four faults:
+
+.. code-block:: text
+
+   FAULT CAUGHT: flat_timing.tcl fails on setup with the top's parasitics 200 times heavier (-48281821.6 ps, was 2.8 ps)
+   FAULT CAUGHT: flat_timing.tcl cannot run without the partition's parasitics
+   FAULT CAUGHT: flat_timing.tcl rejects the scan inputs' false path where SE is not held at 0
+   fault:   CHECK FAIL: fast shift: 1 SI pins without a hold check, first active_tail[0]$_SDFFE_PP0P_/SI
+   FAULT CAUGHT: flat_timing.tcl finds the SI pin without a hold check
+
+The own checks of both sets above ran with the earlier threshold. No SI
+pin of slice-34 or slice-35 read a slack above 1e6 ps, so the threshold
+did not decide any of their results.

@@ -125,14 +125,16 @@ by sign-off's `[frozen]` figures:
   original (`tests/proofs/hit_queue_mutant.sh`), one only moves an APB
   answer by one wait state, and two change a context register that every
   packet's first byte loads again.
-- Flat timing's shift-mode sessions read the kit's own flop libraries, with
-  which OpenSTA passes no clock through a clock gate held open, so 8,359 of
-  the top's 9,138 scan inputs had no hold check there
-  (`runs/slice_22_hold_buffers.rst`). Sign-off times them. The check now
-  reads copies of the flop files without the clock gates' `when`
-  conditions, reads only the platform's `SIMPLE_RVT_FF` file (`211120`),
-  and fails on any SI pin without a hold check, but it has not yet run on a
-  database in that form.
+- Flat timing reads copies of the flop Liberty without the clock gates'
+  `when` conditions, because with the kit's own files OpenSTA passes no
+  clock through a gate held open, and 8,359 of the top's 9,138 scan inputs
+  had no hold check in shift mode (`runs/slice_22_hold_buffers.rst`). In
+  this form every one of the 44,258 SI pins has a hold check in every
+  session (slice-34 and slice-35), and the check fails on any that has
+  none. Its fault run with one SI pin tied to 0 fails as it should. The
+  fault run with top parasitics 200 times too heavy first failed on SI
+  pins whose real hold slack exceeded 1e6 ps, which the check now takes as
+  timed.
 - The top's hold buffers: the clock tree takes 5,670 and global route 1,285
   more on the partition views with on-chip variation, and the repair rounds
   add few. The frozen final database holds 6,955 (`BUFx2_ASAP7_75t_R`) in
