@@ -68,4 +68,4 @@ cluster-24,rem_cluster,192,flat,kit update sign-off,45138,6172.2,53.99,7665.3,66
 cluster-25,rem_cluster,192,flat,sign-off,45138,6172.2,53.99,7665.3,66.1,6.3,0.0,8.4,0,0,make signoff in a fresh clone of a1982af (partition step 1 h 13 min on 14 threads); final netlist and DEF equal to cluster-23 by digest; signoff run -j 4 signoff/rem_cluster.toml: SIGNOFF PASS with 29 passed and its recorded figures equal; own checks of the frozen partition pass; runs/signoff_03_make_signoff.rst
 cluster-26,rem_cluster,192,flat,kit update sign-off,45138,6172.2,53.99,7665.3,66.1,15.2,0.0,10.0,0,0,make cluster-update NUM_CORES=4 on cluster-25 (5 min); final netlist and DEF equal to cluster-24 by digest; signoff run -j 4 signoff/rem_cluster_update.toml: SIGNOFF PASS with 30 passed in 54 min and its recorded figures equal; own checks of the update partition pass; runs/signoff_03_make_signoff.rst
 slice-34,rem_slice,192,hierarchical,sign-off,44574,6445.4,81,62315,82,8.9,0.0,5.7,0,0,make signoff in the same clone (top step 1 h 54 min; detailed route 54 min 53 s on 12 threads; 14708 violations after the first pass as in slice-31); signoff run -j 8: SIGNOFF PASS with 30 passed in 65 min and its 24 recorded figures equal; own checks of the frozen set 0 of 11 not passed (flat timing in the form without the clock gates' when conditions: 44258 SI pins each with a hold check; setup +4.0 ps and hold +5.7 ps; idle 8.88%); runs/signoff_03_make_signoff.rst
-slice-35,rem_slice,192,hierarchical,kit update sign-off,44575,,81,,,19.7,0.0,6.9,0,0,make slice-update SLICE_CORES=8 on slice-34 and cluster-26's views (1 h 5 min; every round reads the SPEF before the SDC): -28.9 ps at 28 endpoints before; round one 4 resizings and a clock buffer (+5.6 ps); rounds two and three no change; round four to a 20 ps target 18 resizings (+21.4 ps); cells added 1 removed 0 resized 22 moved 2 and 109 nets rerouted (sign-off's frozen figures); signoff run -j 10 --record signoff/rem_slice_update.toml: SIGNOFF PASS with 30 passed in 48 min (setup +19.7 ps SS; hold +6.9 ps FF; worst slew 319.5 of 320 ps at FF; clock slew 53.9 ps; port skew 42.4 ps; IR 1.47% VDD and 1.41% VSS); flat timing (own script) +7.5 ps setup and +6.9 ps hold; SLVT 17.52%; 20 chains shift; runs/signoff_03_make_signoff.rst
+slice-35,rem_slice,192,hierarchical,kit update sign-off,44575,,81,,,19.7,0.0,6.9,0,0,make slice-update SLICE_CORES=8 on slice-34 and cluster-26's views (1 h 5 min; every round reads the SPEF before the SDC): -28.9 ps at 28 endpoints before; round one 4 resizings and a clock buffer (+5.6 ps); rounds two and three no change; round four to a 20 ps target 18 resizings (+21.4 ps); cells added 1 removed 0 resized 22 moved 2 and 109 nets rerouted (sign-off's frozen figures); signoff run -j 10 --record signoff/rem_slice_update.toml: SIGNOFF PASS with 30 passed in 48 min (setup +19.7 ps SS; hold +6.9 ps FF; worst slew 319.5 of 320 ps at FF; clock slew 53.9 ps; port skew 42.4 ps; IR 1.47% VDD and 1.41% VSS); flat timing (own script) +7.5 ps setup and +6.9 ps hold; SLVT 17.52%; 20 chains shift; idle 8.92%; runs/signoff_03_make_signoff.rst

@@ -166,6 +166,13 @@ passes where slice-32u3 failed by 7.9 ps:
    flat: slow func: worst setup slack 7.5 ps, worst hold slack 24.5 ps
    flat: fast func: worst setup slack 176.3 ps, worst hold slack 6.9 ps
 
+Idle power on the same netlists passes too, so all 11 own checks of the
+update set pass:
+
+.. code-block:: text
+
+   power: idle over full load 8.92%, limit 15.0%
+
 Lane times
 ----------
 

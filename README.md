@@ -21,8 +21,8 @@ higher capacitance. The partition's ECO database gives `SIGNOFF PASS` with
 30 passed after 11 threshold swaps (cluster-22,
 `runs/cluster_11_kit_update.rst`, built again with the same files as
 cluster-24 and cluster-26). The top's ECO database gives `SIGNOFF PASS`
-with 30 passed after 22 resizings and one clock buffer, and passes the own
-flat timing check (slice-35, `runs/signoff_03_make_signoff.rst`). Release
+with 30 passed after 22 resizings and one clock buffer, and passes every
+own check (slice-35, `runs/signoff_03_make_signoff.rst`). Release
 1.0 is not declared (see Open items).
 
 ## Targets and results
@@ -53,7 +53,7 @@ figures, and shift setup has 9 ns or more to spare at every corner.
 | Port skew | at most 50 ps | 38.4 ps partition, 41.5 ps top (cluster-20, slice-30e) | 39.5 ps partition, 42.4 ps top (cluster-22, slice-35) |
 | Static IR drop (estimates on typical SRAM views) | 1.0% partition, 2.0% top | 0.51%; 1.47% VDD and 1.41% VSS (cluster-20, slice-30e) | 0.51%; 1.47% VDD and 1.41% VSS (cluster-22, slice-35) |
 | SLVT share (own script) | at most 35% | 14.31% partition, 17.50% top (cluster-20, slice-30e) | 14.31% partition, 17.52% top (cluster-22, slice-35) |
-| Idle over full-load power (own script) | at most 15% | 8.88% (slice-30e with cluster-20, and slice-34 with cluster-25) | being measured on slice-35 with cluster-26 |
+| Idle over full-load power (own script) | at most 15% | 8.88% (slice-30e with cluster-20, and slice-34 with cluster-25) | 8.92% (slice-35 with cluster-26) |
 | Banned cells (own script) | none after the update | 0 of 49,417 partition and 0 of 38,917 top instances, so the work list is empty | 0 of 49,417 and 0 of 38,918 (cluster-22, slice-35) |
 | Equivalence | final netlist equal to the synthesized one and the RTL | `equiv` and `rtl` pass (cluster-20, slice-30e) | `equiv` and `rtl` pass against the frozen netlists and RTL (cluster-22, slice-35) |
 | Detailed route | no violation | 0 at both levels (cluster-20, slice-30e) | no net rerouted in the partition; 0 at the top after each round's reroute (cluster-22, slice-35) |
@@ -93,9 +93,6 @@ by sign-off's `[frozen]` figures:
 
 ## Open items
 
-- The idle ratio of the kit-update top (slice-35 with cluster-26) was
-  still being measured when this README was written. It stands in
-  `signoff/pending` (`idle_power`).
 - Release 1.0 is not declared. `make signoff` from a clean checkout of
   `a1982af` (`runs/signoff_03_make_signoff.rst`) built every database and
   passed the four sign-off configurations and the own checks of the frozen
