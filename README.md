@@ -97,9 +97,11 @@ by sign-off's `[frozen]` figures:
   `a1982af` (`runs/signoff_03_make_signoff.rst`) built every database and
   passed the four sign-off configurations and the own checks of the frozen
   set, but the top's kit-update sign-off ran by hand with `--record`,
-  because its recorded figures were those of slice-32u3, and `make
-  handoff` on the kit-update databases and `signoff run --release` were
-  not run. The testbench changed after that commit, so a release needs a
+  because its recorded figures were those of slice-32u3. `make handoff`
+  on the kit-update databases fails its own check at the top's SS corner,
+  where the written SDC in sta gives the hold slack at `s_axis_tvalid`
+  (79.1 ps) differently from the sign-off SDC, and `signoff run --release`
+  was not run. The testbench changed after that commit, so a release needs a
   new clean run on one commit.
 - The top's worst slew after the kit update is 319.5 ps against the 320 ps
   limit at FF, on a bank's internal net (slice-35, as in slice-32u3).
