@@ -230,8 +230,8 @@ on the new database. Its own checks of the top ran beside it
 (``scripts/own_checks.sh update top``, with 43 min of scan shift), and the
 sign-off group after it. ``make handoff`` on the kit-update databases
 then failed its own comparison at the top's slow corner in both modes: the
-written SDC, timed in sta on the netlist, gives one figure that the
-sign-off SDC does not, the hold slack at ``s_axis_tvalid`` (79.1 ps in
+written SDC, timed in sta on the netlist, gives one figure different
+from the sign-off SDC's, the hold slack at ``s_axis_tvalid`` (79.1 ps in
 ``func``, 91.2 ps in ``shift``). Its cause was not looked into.
 ``signoff run --release`` was not run. The critical path (frozen partition, frozen top, the top's
 kit update, its sign-off and own checks) took about 5 h 40 min on this
