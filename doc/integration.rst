@@ -375,7 +375,7 @@ not hold the payload or the APB master quiet during a reset.
        is accepted and matched. An APB access that starts while ``rst_n`` is
        asserted completes with ``apb_slverr`` and no effect. One in flight at
        the assertion completes with ``apb_slverr``, unless the core had
-       already answered it, which can complete normally up to three ``pclk``
+       already answered it, which can complete normally up to four ``pclk``
        cycles after the assertion. One that starts within three ``pclk``
        cycles of the release either completes with ``apb_slverr`` and no
        effect or is carried out. A later one waits for the internal reset to

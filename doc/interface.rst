@@ -768,7 +768,7 @@ acknowledging it if the request fell meanwhile.
   ``apb_slverr`` and has no effect.
 * An access in flight when ``rst_n`` is asserted completes with
   ``apb_slverr``, unless the core had already answered it: its answer still
-  crossing to ``pclk`` completes it normally up to three ``pclk`` cycles
+  crossing to ``pclk`` completes it normally up to four ``pclk`` cycles
   after the assertion, a read with the value from before the reset. A write
   that the core had already carried out stays done, unless the reset clears
   what it wrote.
