@@ -42,6 +42,30 @@ def figures(path):
     return lines
 
 
+# Figures are printed to 0.1 fs. The database and the netlist with its SPEF
+# can round the same slack to neighbouring last digits (79.1425 and 79.1426 ps
+# at s_axis_tvalid), so a difference of one printed step is equal.
+STEP_PS = 0.0001
+
+
+def same_figures(reference, other):
+    if len(reference) != len(other):
+        return False
+    for first, second in zip(reference, other):
+        left, right = first.split(), second.split()
+        if len(left) != len(right):
+            return False
+        for a, b in zip(left, right):
+            if a == b:
+                continue
+            try:
+                if abs(float(a) - float(b)) > STEP_PS * 1.5:
+                    return False
+            except ValueError:
+                return False
+    return True
+
+
 def slack(lines, kind):
     for line in lines:
         words = line.split()
@@ -151,7 +175,7 @@ for name, level, mode, corner, written in cases:
             failures.append(f"{name}: {verdict}")
         found[kind] = lines or []
     for kind in KINDS[1:]:
-        if verdict == "equal" and found["signoff"] != found[kind]:
+        if verdict == "equal" and not same_figures(found["signoff"], found[kind]):
             differing = [line for line in found[kind] if line not in found["signoff"]]
             verdict = f"{len(differing)} figures differ"
             failures.append(f"{name}: {verdict} with {LABELS[kind]}, first: {differing[0] if differing else 'line count'}")
