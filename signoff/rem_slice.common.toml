@@ -189,8 +189,8 @@ name = "fakeram7_256x34"
 # no longer has, so drops, counters and backlog, which fill the crossbar's queues and the report
 # FIFO, run here with them. group_hits loads all eight cells of a group as held ends and then as
 # suffix ends, which takes about 2,600 APB accesses for every group of every cluster, so the main
-# run covers rounds 7 to 4 of one column of each cluster, and the three runs here the other rounds
-# and columns. held_prefixes (about 24 s) loads every cell but those of the last group as a held
+# run loads all eight cells of the last group of each cluster only, and cells 0 and 7 of every other
+# group. The three runs here load all eight cells of every group, column by column (+end_cells=0). held_prefixes (about 24 s) loads every cell but those of the last group as a held
 # prefix end, and as an optional cell ahead of an end.
 [[extra_bench]]
 top = "rem_slice_tb"
@@ -199,8 +199,8 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=offset_wrap", "+test=long_hold", "+test=backlog", "+test=hit_order", "+test=drops", "+test=counters",
             "+test=operators", "+test=random", "+test=group_sweep +column=0", "+test=group_sweep +column=1",
-            "+test=group_sweep +column=2", "+test=group_hits +first_round=3 +last_round=0",
-            "+test=group_hits +column=1 +last_round=0", "+test=group_hits +column=2 +last_round=0",
+            "+test=group_sweep +column=2", "+test=group_hits +end_cells=0 +last_round=0",
+            "+test=group_hits +end_cells=0 +column=1 +last_round=0", "+test=group_hits +end_cells=0 +column=2 +last_round=0",
             "+test=held_prefixes"]
 
 # Unread ports

@@ -945,10 +945,14 @@
     send_bytes(payload, flow + 1, MODE_FULL, 20);
   endfunction
 
+  // Rounds in the last eight groups of every cluster instead of a column
+  bit rounds_at_tail = 0;
+
   // Group of one cluster in a round, or -1 past the last group
   function automatic int round_group(int column, int cluster, int round);
     int columns;
     int group;
+    if (rounds_at_tail) return cells_per_cluster / 8 - 8 + round;
     columns = (cells_per_cluster / 8 + 7) / 8;
     group = 8 * ((column + cluster) % columns) + round;
     return (group < cells_per_cluster / 8) ? group : -1;
@@ -967,6 +971,80 @@
     end
   endfunction
 
+  // Cells 0 and 7 of every other group of every cluster
+
+  localparam byte unsigned END_PATTERN_BYTE = 8'hC0;
+  localparam byte unsigned END_PREFIX_BYTE = 8'hC8;
+
+  // Action entries of the end cells of one group of every cluster, suffix requests as in the rounds
+  function automatic void load_end_actions(int group, bit concurrent);
+    for (int c = 0; c < CLUSTERS; c++)
+      for (int k = (group == 0) ? 7 : 0; k < 8; k += 7)
+        do_write(action_addr(c, (8 * group + k) % 256),
+                 action_word(ACTION_SUFFIX, (c << 7) | SUFFIX_ENTRY, 16'h2000 + 16'h100 * c + 8 * group + k), concurrent);
+  endfunction
+
+  function automatic void load_end_cells(int group, bit suffix);
+    for (int c = 0; c < CLUSTERS; c++)
+      for (int k = (group == 0) ? 7 : 0; k < 8; k += 7)
+        do_write(cell_addr(c, 8 * group + k), cell_word(k, 1, QUANT_ONE, 1, 1, 1, suffix, !suffix));
+  endfunction
+
+  // Send each end and both ends behind the lead byte, and each end with the prefix, then the same
+  // in one beat
+  function automatic void send_end_patterns(int group, int flow);
+    byte_queue_t payload;
+    for (int m = 0; m < 3; m++) begin
+      payload.push_back(LEAD_BYTE);
+      payload.push_back(END_PATTERN_BYTE + 8'(m));
+    end
+    payload.push_back(LEAD_BYTE);
+    if (group > 0) payload.push_back(END_PREFIX_BYTE);
+    payload.push_back(END_PREFIX_BYTE + 7);
+    send_bytes(payload, flow, MODE_SINGLE, 3);
+
+    payload.delete();
+    for (int m = 2; m >= 0; m--) begin
+      payload.push_back(LEAD_BYTE);
+      payload.push_back(END_PATTERN_BYTE + 8'(m));
+    end
+    payload.push_back(LEAD_BYTE);
+    payload.push_back(END_PREFIX_BYTE + 7);
+    send_bytes(payload, flow + 1, MODE_FULL, 20);
+  endfunction
+
+  // The rounds load all eight cells of a group, 24 APB accesses a group, so they reach a few
+  // groups only. Here every group ahead of them, from the last to the first, gets end cells at
+  // positions 0 and 7, first as held ends and then as suffix ends, under the prefix, bounds and
+  // checks of the rounds. Each bit of the first and the second cell number is then seen at 0 and
+  // at 1 in both picks, and every group writes a suffix hit ahead of the held prefix, for 6
+  // accesses a group. A group under test is the first one behind group 0 with suffix ends, so it
+  // releases the prefix itself. Groups of earlier rounds, further down, take the later hits of a
+  // byte, which the model orders and counts as third hits.
+  function automatic void sweep_end_cells(int first_group, int flow);
+    logic [7:0] masks[3] = '{8'h01, 8'h80, 8'h81};
+    for (int c = 0; c < CLUSTERS; c++) begin
+      foreach (masks[m]) do_write(class_addr(c, END_PATTERN_BYTE + m), 32'(masks[m]));
+      do_write(class_addr(c, END_PREFIX_BYTE), (32'h1 << PREFIX_CLASS) | 32'h1);
+      do_write(class_addr(c, END_PREFIX_BYTE + 7), (32'h1 << PREFIX_CLASS) | (32'h1 << 7));
+    end
+    load_end_actions(first_group, 0);
+
+    for (int group = first_group; group >= 0; group--) begin
+      do_note($sformatf("group %0d of every cluster, held ends at 0 and 7", group));
+      load_end_cells(group, 0);
+      send_end_patterns(group, flow);
+      do_drain(3000, $sformatf("group %0d, held ends at 0 and 7", group));
+
+      do_note($sformatf("group %0d of every cluster, suffix ends at 0 and 7", group));
+      load_end_cells(group, 1);
+      send_end_patterns(group, flow + 2);
+      if (group > 0) load_end_actions(group - 1, 1);
+      do_drain(3000, $sformatf("group %0d, suffix ends at 0 and 7", group));
+    end
+    do_check_counters("end cells");
+  endfunction
+
   // Every cell of one column of eight groups of each cluster, column N plus the cluster number, from
   // the column's last group to its first, so the groups of earlier rounds lie further down the array.
   // Every pattern hits two or three ends of the group under test, so those groups only count third
@@ -980,16 +1058,20 @@
   // then take the suffix flag and release the prefix themselves. A byte that hits the prefix and one
   // suffix end now reports, since the suffix moves ahead of the held prefix.
   //
-  // Rounds 7 to 4 are the default. A round costs about 100 APB accesses and 10,000 cycles, so the
-  // other rounds and columns run in the extra bench.
+  // A round costs about 100 APB accesses and 10,000 cycles. By default one round runs, in the last
+  // group of every cluster, and every group ahead of it then gets end cells at positions 0 and 7.
+  // With +end_cells=0 the rounds run in a column, as the extra bench does for every column.
   function automatic void build_group_hits();
     mask_queue_t masks;
     int column;
     int first_round;
     int last_round;
+    int end_cells;
     if (!$value$plusargs("column=%d", column)) column = 0;
     if (!$value$plusargs("first_round=%d", first_round)) first_round = 7;
-    if (!$value$plusargs("last_round=%d", last_round)) last_round = 4;
+    if (!$value$plusargs("last_round=%d", last_round)) last_round = 7;
+    if (!$value$plusargs("end_cells=%d", end_cells)) end_cells = 1;
+    rounds_at_tail = end_cells != 0;
     masks = end_patterns();
     load_patterns(masks);
     for (int c = 0; c < CLUSTERS; c++) begin
@@ -1035,6 +1117,7 @@
       do_drain(3000, $sformatf("round %0d, suffix ends", round));
     end
     do_check_counters("group_hits");
+    if (end_cells) sweep_end_cells(round_group(column, 0, last_round) - 1, 16'h0E80);
   endfunction
 
   // ---------------------------------------------------------------------------
