@@ -88,7 +88,9 @@ mode and corner of both levels three times, with the sign-off SDC and the
 written one in openroad on the final database and with the written one in
 ``sta`` on the final netlist, and fails when the written SDC gives a
 different worst setup or hold slack, worst slack of any path group, slack at
-any port, or count of unconstrained endpoints. It also fails when a model
+any port, or count of unconstrained endpoints. Figures are printed to
+0.1 fs, and two that differ by one such step count as equal, since the
+database and the netlist with its SPEF can round the same slack apart. It also fails when a model
 does not link under a wrapper in ``sta``, or when an abstract's pins are not
 exactly the netlist's ports and both supplies. ``make handoff-check-fault``
 shows it failing on an SDC with one clock uncertainty changed, on a model
@@ -512,12 +514,6 @@ and offset.
 Kit update
 ----------
 
-.. note::
-
-   The kit-update ECO databases are not complete yet, and this section gives
-   only what is known before them. Their figures replace the frozen ones
-   above once ``make handoff`` has run on them.
-
 The kit update raises the capacitance of M1 to M7 by a factor of 1.10 in both
 the layer RC and the extraction rules, with resistance, M8, M9 and the vias
 unchanged. It bans every logic cell below unit drive (every ``xp`` size) in
@@ -525,16 +521,73 @@ LVT, RVT and SLVT, and every SLVT flip-flop. The frozen final netlists hold
 none of the 209 banned masters (0 of 49,417 instances in cluster-20 and 0
 of 38,917 in slice-30e, by the banned-cell query on the kit script's list),
 so the ECO replaces no banned cell and only repairs the timing lost to the
-new capacitance. The partition's ECO is done (cluster-22,
-``runs/cluster_11_kit_update.rst``, built again with the same figures as
-cluster-24, ``runs/signoff_02_rebuild.rst``). Re-extracted with the updated rules,
-the frozen partition fell from +6.3 ps to -16.5 ps of setup at SS, and 11
-threshold swaps, with no cell added, removed or moved, brought it to a
-sign-off pass at +15.2 ps setup and +10.0 ps hold. The top's ECO and the
-views of both ECO databases are still to come. The outline, the pins and the
-macro placement stay as they are. The views built with ``HANDOFF_FROM=eco``
-are extracted with the updated rules, and ``scripts/`` then holds the ECO
-and kit scripts.
+new capacitance. The outline, the pins and the macro placement stay as they
+are.
+
+Re-extracted with the updated rules, the frozen partition fell from +6.3 ps
+to -16.5 ps of setup at SS, and 11 threshold swaps, with no cell added,
+removed or moved, brought it to +15.2 ps (cluster-22, built again
+identically as cluster-24 and cluster-26). The frozen top on the partition's
+new views started at -28.9 ps. One clock buffer and 22 resizings, with 2
+cells moved and 109 nets rerouted, brought it to +19.7 ps of setup and
++6.9 ps of hold (slice-35). Both databases give a sign-off pass on the
+updated kit.
+
+``make handoff`` builds the views from these databases, extracted with the
+updated rules, and ``scripts/`` then holds the ECO and kit scripts. Its
+check gives the same figures with the written constraints as with the
+sign-off ones, in openroad and in ``sta``, in every mode and corner
+(``make handoff`` on slice-35 and cluster-26, ``runs/signoff_04_handoff_release.rst``).
+
+.. list-table:: Worst slack with the written constraints, kit-update databases (ps)
+   :header-rows: 1
+   :widths: 20 10 14 14 14
+
+   * - Level and mode
+     - 
+     - SS
+     - TT
+     - FF
+   * - ``rem_slice`` func
+     - setup
+     - 19.70
+     - 109.22
+     - 154.26
+   * - 
+     - hold
+     - 24.46
+     - 12.80
+     - 6.93
+   * - ``rem_slice`` shift
+     - setup
+     - 622.55
+     - 696.32
+     - 739.06
+   * - 
+     - hold
+     - 31.93
+     - 17.16
+     - 8.47
+   * - ``rem_cluster`` func
+     - setup
+     - 15.23
+     - 132.92
+     - 197.43
+   * - 
+     - hold
+     - 30.47
+     - 19.24
+     - 10.01
+   * - ``rem_cluster`` shift
+     - setup
+     - 3,680.84
+     - 3,774.53
+     - 3,826.25
+   * - 
+     - hold
+     - 51.29
+     - 30.59
+     - 19.08
 
 Estimates
 ---------
