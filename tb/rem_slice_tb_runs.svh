@@ -971,42 +971,49 @@
     end
   endfunction
 
-  // Cells 0 and 7 of every other group of every cluster
+  // Cells 1, 2, 4 and 7 of every other group of every cluster
 
   localparam byte unsigned END_PATTERN_BYTE = 8'hC0;
-  localparam byte unsigned END_PREFIX_BYTE = 8'hC8;
+  localparam byte unsigned END_PREFIX_BYTE = 8'hD0;
+  localparam int END_CELLS = 4;
+  localparam int END_POSITIONS[END_CELLS] = '{1, 2, 4, 7};
+  localparam int END_MASKS = 10;
+  localparam int END_MASKS_IN_BEAT[3] = '{9, 4, 8};
+  localparam logic [7:0] END_PATTERNS[END_MASKS] = '{8'h02, 8'h04, 8'h10, 8'h80, 8'h06, 8'h12, 8'h14, 8'h82,
+                                                     8'h90, 8'h96};
 
   // Action entries of the end cells of one group of every cluster, suffix requests as in the rounds
   function automatic void load_end_actions(int group, bit concurrent);
     for (int c = 0; c < CLUSTERS; c++)
-      for (int k = (group == 0) ? 7 : 0; k < 8; k += 7)
-        do_write(action_addr(c, (8 * group + k) % 256),
-                 action_word(ACTION_SUFFIX, (c << 7) | SUFFIX_ENTRY, 16'h2000 + 16'h100 * c + 8 * group + k), concurrent);
+      foreach (END_POSITIONS[p])
+        do_write(action_addr(c, (8 * group + END_POSITIONS[p]) % 256),
+                 action_word(ACTION_SUFFIX, (c << 7) | SUFFIX_ENTRY,
+                             16'h2000 + 16'h100 * c + 8 * group + END_POSITIONS[p]), concurrent);
   endfunction
 
   function automatic void load_end_cells(int group, bit suffix);
     for (int c = 0; c < CLUSTERS; c++)
-      for (int k = (group == 0) ? 7 : 0; k < 8; k += 7)
-        do_write(cell_addr(c, 8 * group + k), cell_word(k, 1, QUANT_ONE, 1, 1, 1, suffix, !suffix));
+      foreach (END_POSITIONS[p])
+        do_write(cell_addr(c, 8 * group + END_POSITIONS[p]),
+                 cell_word(END_POSITIONS[p], 1, QUANT_ONE, 1, 1, 1, suffix, !suffix));
   endfunction
 
-  // Send each end and both ends behind the lead byte, and each end with the prefix, then the same
-  // in one beat
-  function automatic void send_end_patterns(int group, int flow);
+  // Send each single end, pair and all four behind the lead byte, and each end with the prefix,
+  // then three of them in one beat
+  function automatic void send_end_patterns(int flow);
     byte_queue_t payload;
-    for (int m = 0; m < 3; m++) begin
+    for (int m = 0; m < END_MASKS; m++) begin
       payload.push_back(LEAD_BYTE);
       payload.push_back(END_PATTERN_BYTE + 8'(m));
     end
     payload.push_back(LEAD_BYTE);
-    if (group > 0) payload.push_back(END_PREFIX_BYTE);
-    payload.push_back(END_PREFIX_BYTE + 7);
+    foreach (END_POSITIONS[p]) payload.push_back(END_PREFIX_BYTE + 8'(END_POSITIONS[p]));
     send_bytes(payload, flow, MODE_SINGLE, 3);
 
     payload.delete();
-    for (int m = 2; m >= 0; m--) begin
+    foreach (END_MASKS_IN_BEAT[m]) begin
       payload.push_back(LEAD_BYTE);
-      payload.push_back(END_PATTERN_BYTE + 8'(m));
+      payload.push_back(END_PATTERN_BYTE + 8'(END_MASKS_IN_BEAT[m]));
     end
     payload.push_back(LEAD_BYTE);
     payload.push_back(END_PREFIX_BYTE + 7);
@@ -1015,32 +1022,32 @@
 
   // The rounds load all eight cells of a group, 24 APB accesses a group, so they reach a few
   // groups only. Here every group ahead of them, from the last to the first, gets end cells at
-  // positions 0 and 7, first as held ends and then as suffix ends, under the prefix, bounds and
-  // checks of the rounds. Each bit of the first and the second cell number is then seen at 0 and
-  // at 1 in both picks, and every group writes a suffix hit ahead of the held prefix, for 6
-  // accesses a group. A group under test is the first one behind group 0 with suffix ends, so it
-  // releases the prefix itself. Groups of earlier rounds, further down, take the later hits of a
-  // byte, which the model orders and counts as third hits.
+  // positions 1, 2, 4 and 7, first as held ends and then as suffix ends, under the prefix, bounds
+  // and checks of the rounds, for 12 accesses a group. A single end at 1, 2 or 4 is the first
+  // position with its bit of the cell number set, so every stage of the first-cell pick passes
+  // each bit at 0 and at 1, and the pairs do the same for the second pick up to position 7. A
+  // group under test is the first one behind group 0 with suffix ends, so it releases the prefix
+  // itself. Groups of earlier rounds, further down, take the later hits of a byte, which the model
+  // orders and counts as third hits.
   function automatic void sweep_end_cells(int first_group, int flow);
-    logic [7:0] masks[3] = '{8'h01, 8'h80, 8'h81};
     for (int c = 0; c < CLUSTERS; c++) begin
-      foreach (masks[m]) do_write(class_addr(c, END_PATTERN_BYTE + m), 32'(masks[m]));
-      do_write(class_addr(c, END_PREFIX_BYTE), (32'h1 << PREFIX_CLASS) | 32'h1);
-      do_write(class_addr(c, END_PREFIX_BYTE + 7), (32'h1 << PREFIX_CLASS) | (32'h1 << 7));
+      for (int m = 0; m < END_MASKS; m++) do_write(class_addr(c, END_PATTERN_BYTE + m), 32'(END_PATTERNS[m]));
+      foreach (END_POSITIONS[p])
+        do_write(class_addr(c, END_PREFIX_BYTE + END_POSITIONS[p]), (32'h1 << PREFIX_CLASS) | (32'h1 << END_POSITIONS[p]));
     end
     load_end_actions(first_group, 0);
 
     for (int group = first_group; group >= 0; group--) begin
-      do_note($sformatf("group %0d of every cluster, held ends at 0 and 7", group));
+      do_note($sformatf("group %0d of every cluster, held ends at 1, 2, 4 and 7", group));
       load_end_cells(group, 0);
-      send_end_patterns(group, flow);
-      do_drain(3000, $sformatf("group %0d, held ends at 0 and 7", group));
+      send_end_patterns(flow);
+      do_drain(3000, $sformatf("group %0d, held ends", group));
 
-      do_note($sformatf("group %0d of every cluster, suffix ends at 0 and 7", group));
+      do_note($sformatf("group %0d of every cluster, suffix ends at 1, 2, 4 and 7", group));
       load_end_cells(group, 1);
-      send_end_patterns(group, flow + 2);
+      send_end_patterns(flow + 2);
       if (group > 0) load_end_actions(group - 1, 1);
-      do_drain(3000, $sformatf("group %0d, suffix ends at 0 and 7", group));
+      do_drain(3000, $sformatf("group %0d, suffix ends", group));
     end
     do_check_counters("end cells");
   endfunction
@@ -1069,8 +1076,8 @@
     int end_cells;
     if (!$value$plusargs("column=%d", column)) column = 0;
     if (!$value$plusargs("first_round=%d", first_round)) first_round = 7;
-    if (!$value$plusargs("last_round=%d", last_round)) last_round = 7;
-    if (!$value$plusargs("end_cells=%d", end_cells)) end_cells = 1;
+    if (!$value$plusargs("last_round=%d", last_round)) last_round = 4;
+    if (!$value$plusargs("end_cells=%d", end_cells)) end_cells = 0;
     rounds_at_tail = end_cells != 0;
     masks = end_patterns();
     load_patterns(masks);
