@@ -945,14 +945,10 @@
     send_bytes(payload, flow + 1, MODE_FULL, 20);
   endfunction
 
-  // Rounds in the last eight groups of every cluster instead of a column
-  bit rounds_at_tail = 0;
-
   // Group of one cluster in a round, or -1 past the last group
   function automatic int round_group(int column, int cluster, int round);
     int columns;
     int group;
-    if (rounds_at_tail) return cells_per_cluster / 8 - 8 + round;
     columns = (cells_per_cluster / 8 + 7) / 8;
     group = 8 * ((column + cluster) % columns) + round;
     return (group < cells_per_cluster / 8) ? group : -1;
@@ -1021,7 +1017,7 @@
   endfunction
 
   // The rounds load all eight cells of a group, 24 APB accesses a group, so they reach a few
-  // groups only. Here every group ahead of them, from the last to the first, gets end cells at
+  // groups only. Here every group, from the last to the first, gets end cells at
   // positions 1, 2, 4 and 7, first as held ends and then as suffix ends, under the prefix, bounds
   // and checks of the rounds, for 12 accesses a group. A single end at 1, 2 or 4 is the first
   // position with its bit of the cell number set, so every stage of the first-cell pick passes
@@ -1065,9 +1061,9 @@
   // then take the suffix flag and release the prefix themselves. A byte that hits the prefix and one
   // suffix end now reports, since the suffix moves ahead of the held prefix.
   //
-  // A round costs about 100 APB accesses and 10,000 cycles. By default one round runs, in the last
-  // group of every cluster, and every group ahead of it then gets end cells at positions 0 and 7.
-  // With +end_cells=0 the rounds run in a column, as the extra bench does for every column.
+  // A round costs about 100 APB accesses and 10,000 cycles, so by default no round runs and every
+  // group gets end cells at positions 1, 2, 4 and 7 instead. With +end_cells=0 the rounds run in a
+  // column, as the extra bench does for every column.
   function automatic void build_group_hits();
     mask_queue_t masks;
     int column;
@@ -1077,16 +1073,22 @@
     if (!$value$plusargs("column=%d", column)) column = 0;
     if (!$value$plusargs("first_round=%d", first_round)) first_round = 7;
     if (!$value$plusargs("last_round=%d", last_round)) last_round = 4;
-    if (!$value$plusargs("end_cells=%d", end_cells)) end_cells = 0;
-    rounds_at_tail = end_cells != 0;
-    masks = end_patterns();
-    load_patterns(masks);
+    if (!$value$plusargs("end_cells=%d", end_cells)) end_cells = 1;
+    if (!end_cells) begin
+      masks = end_patterns();
+      load_patterns(masks);
+      for (int c = 0; c < CLUSTERS; c++)
+        for (int k = 0; k < 8; k++) do_write(class_addr(c, ONE_SUFFIX_BYTE + k), (32'h1 << PREFIX_CLASS) | (32'h1 << k));
+    end
     for (int c = 0; c < CLUSTERS; c++) begin
-      for (int k = 0; k < 8; k++) do_write(class_addr(c, ONE_SUFFIX_BYTE + k), (32'h1 << PREFIX_CLASS) | (32'h1 << k));
       do_write(class_addr(c, LEAD_BYTE), 32'h1 << PREFIX_CLASS);
       do_write(bounds_addr(c, SUFFIX_ENTRY), bounds_word(1, 1));
       do_write(cell_addr(c, 0), cell_word(PREFIX_CLASS, 1, QUANT_ONE, 1, 1, 1, 0, 1));
       do_write(action_addr(c, 0), action_word(ACTION_PREFIX, (c << 7) | SUFFIX_ENTRY, 16'h2000 + 16'h100 * c));
+    end
+    if (end_cells) begin
+      sweep_end_cells(cells_per_cluster / 8 - 1, 16'h0E80);
+      return;
     end
     load_round_actions(column, first_round, 0);
 
@@ -1124,7 +1126,6 @@
       do_drain(3000, $sformatf("round %0d, suffix ends", round));
     end
     do_check_counters("group_hits");
-    if (end_cells) sweep_end_cells(round_group(column, 0, last_round) - 1, 16'h0E80);
   endfunction
 
   // ---------------------------------------------------------------------------
