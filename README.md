@@ -39,7 +39,7 @@ figures, and shift setup has 9 ns or more to spare at every corner.
 | Throughput | at least 7,920 Mb/s | 7,998 Mb/s on the workload (bench `workload`, slice-30e) | 7,998 Mb/s (slice-35) |
 | Rule-end hit to report port | at most 12 cycles | 11 (bench `latency`, slice-30e) | 11 (slice-35) |
 | Line and branch coverage | at least 90% | top 99.4% and 99.0% (slice-30e); partition 98.4% and 96.7% (cluster-20) | top 99.4% and 99.0% (slice-35); partition 98.4% and 96.7% (cluster-22) |
-| Mutants caught | 85% of all, 70% of control | top 93.3% and 90.0% with all runs (slice-30e); partition 100% and 100% (cluster-20) | top 93.3% and 90.0% with all runs, 80.0% and 80.0% by its own bench (RTL unchanged since the frozen design, `build/bench-work/bench-pick-mutants-default`); partition 100% and 100% (cluster-22) |
+| Mutants caught | 85% of all, 70% of control | top 93.3% and 90.0% with all runs (slice-30e); partition 100% and 100% (cluster-20) | top 93.3% and 90.0% with all runs, 90.0% and 75.0% by its own bench, which is what a release counts (RTL unchanged since the frozen design, bench of dd83f06, `runs/signoff_04_handoff_release.rst`); partition 100% and 100%, 96.7% and 90.0% by its own bench (cluster-22, cluster-26) |
 | Partition size | about 26,000 cells | 45,138 synthesized cells at `CELLS_PER_CLUSTER` = 192 (cluster-14) | the same netlist, 0 cells added (cluster-22) |
 | Top's own size | about 15,000 cells (30,000 in the locked limits) | 28,924 synthesized cells, 26,919 without buffers and ties (slice-30e) | 1 cell added (slice-35) |
 | Utilization | 54% at floorplan, 2.5:1 | 53.99% at floorplan, 73.01 x 182.52 um (cluster-14); placed 66.1% partition, 82.2% top (cluster-20, slice-30e) | unchanged, 66.1% and 82.2% (cluster-22, slice-35) |
@@ -93,37 +93,28 @@ by sign-off's `[frozen]` figures:
 
 ## Open items
 
-- Release 1.0 is not declared. `make signoff` from a clean checkout of
-  `a1982af` (`runs/signoff_03_make_signoff.rst`) built every database and
-  passed the four sign-off configurations and the own checks of the frozen
-  set, but the top's kit-update sign-off ran by hand with `--record`,
-  because its recorded figures were those of slice-32u3. `make handoff`
-  on the kit-update databases fails its own check at the top's SS corner,
-  where the written SDC in sta gives the hold slack at `s_axis_tvalid`
-  (79.1 ps) differently from the sign-off SDC, and `signoff run --release`
-  was not run. The testbench changed after that commit, so a release needs a
-  new clean run on one commit.
+- Release 1.0 is not declared. All four configurations pass
+  `signoff run --release` (rem_cluster and rem_cluster_update at 56ea3cd,
+  rem_slice and rem_slice_update at dd83f06), and the hand-off check passes
+  on the kit-update databases (`runs/signoff_04_handoff_release.rst`). The
+  databases are those of `make signoff` from a clean checkout of `a1982af`
+  (`runs/signoff_03_make_signoff.rst`), whose top kit-update sign-off ran by
+  hand with `--record`, because its recorded figures were those of
+  slice-32u3. One clean `make signoff` on one commit, with these release
+  runs in it, is still to be done.
 - The top's worst slew after the kit update is 319.5 ps against the 320 ps
   limit at FF, on a bank's internal net (slice-35, as in slice-32u3).
-- The top's own bench alone does not meet the release bar for mutants.
-  On the default draw it catches 80.0% of all mutants (bar 85%) and 80.0%
-  of control ones (bar 70%), and 93.3% and 90.0% with the extra bench
-  (`build/bench-work/bench-pick-mutants-default`,
-  `runs/checks_07_main_bench_picks.rst`). The old main bench's 86.7% came
-  from `group_hits` runs placed in the groups where that draw put its
-  faults. `group_hits` now loads each group's eight cells as held ends and
-  then as suffix ends, and the main run covers rounds 7 to 4 of one column
-  of each cluster. The group pick faults 1, 27, 28, 29 and 105 lie in
-  groups that only the extra runs load, because loading every group of
-  every cluster takes about 2,600 APB accesses of 100 cycles each, more
-  than the whole main bench. The nine main runs take 213,179 cycles and
-  35.9 s under the bench check, against the 40 s budget. The mutant check
-  with `--seed 2` and the coverage check have not run on this bench. The
-  four survivors of the default draw (7, 23, 95, 97) are explained in
-  `runs/checks_02_mutant_survivors.rst`: one is proved equal to the
-  original (`tests/proofs/hit_queue_mutant.sh`), one only moves an APB
-  answer by one wait state, and two change a context register that every
-  packet's first byte loads again.
+- The top's mutant survivors on the default draw are 7, 23, 95 and 97,
+  explained in `runs/checks_02_mutant_survivors.rst`: one is proved equal
+  to the original (`tests/proofs/hit_queue_mutant.sh`), one only moves an
+  APB answer by one wait state, and two change a context register that
+  every packet's first byte loads again. The bench's own `group_hits` now
+  gives every group end cells at positions 1, 2, 4 and 7, and loads all
+  eight cells of a group only in the extra bench, so faults that only
+  three or more ends in one group show are caught there alone (28, 101,
+  105). The nine main runs summed 43.5 s in the bench check at a load of
+  about 23 threads on 15 cores, against its 40 s; `group_hits` alone takes
+  15.1 s. The mutant check with `--seed 2` has not run on this bench.
 - Flat timing reads copies of the flop Liberty without the clock gates'
   `when` conditions, because with the kit's own files OpenSTA passes no
   clock through a gate held open, and 8,359 of the top's 9,138 scan inputs
