@@ -186,7 +186,7 @@ listed in ``designs/rem_slice.json``, and together they must finish within the
 ``counters``, ``group_hits``, ``core_reset``, ``apb_reset``, ``config`` and
 ``throughput``. The extra bench in ``signoff/rem_slice.toml`` runs
 ``operators``, ``random``, ``drops``, ``counters``, ``offset_wrap``,
-``long_hold``, ``backlog``, ``hit_order`` and the three ``group_sweep`` runs
+``long_hold``, ``backlog``, ``hit_order``, ``held_prefixes``, the three ``group_sweep`` runs and three column runs of ``group_hits``
 with the hit checker (``tb/rem_hit_check.sv``) bound to the spine's crossbar.
 The coverage and mutant checks count both benches, but a release counts the
 main runs alone.
@@ -210,7 +210,7 @@ main runs alone.
    * - ``drops``
      - The ``hit_ready`` and ``hit_fields`` cases, then two and three hits of a byte and the NOP sled against the last group, with reports plus counted drops equal to the hits.
    * - ``group_hits``
-     - Three end cells in every group of every cluster, one group of each cluster a round, from the last group to the first. The cells are class cells at positions *p*, *p* + 3 and *p* + 5 modulo 8, where *p* is the group number plus three times the cluster number, modulo 8. By the group number plus the cluster number modulo 3 they hold a suffix, a prefix and a report end, three ends without the suffix flag, or two suffix ends around a report end. Four byte values each hit two or three of the cells, so every cell is reported or dropped as the first or second of a pair or the third of a set, and a suffix end goes ahead of the other ends of its byte. Each byte hits at least two cells of the group under test, so the groups loaded in earlier rounds only count third hits. In groups 3, 7, 11, 15, 19 and 23, where the layout holds a suffix end, a prefix held from the group before meets it on the same byte. The suffix and prefix ends of a cluster share one counter entry with bounds of exactly 1, so a suffix request that trails a prefix request of its own byte loses its report. The bytes go once with idle cycles between them and once in one beat, and ``THIRD_HIT_DROPS`` of each cluster is checked at the end.
+     - End cells at positions 1, 2, 4 and 7 in every group of every cluster, one group of each cluster at a time, from the last group to the first, first without and then with the suffix flag. Cell 0 of each cluster holds a prefix that stays held, every end is a suffix request on bounds of exactly 1, and a lead byte hitting the prefix comes ahead of each pattern, so an end reports only if its request reaches the bank right behind the prefix of the byte before. Each single end, five pairs and all four go with idle cycles between them and three of them in one beat, and each end also matches together with the prefix. With ``+end_cells=0`` the run loads all eight cells of one group of each cluster a round instead, in one column (``+column``, rounds ``+first_round`` to ``+last_round``), and sends the 63 patterns of two and three ends; the extra bench runs all rounds of columns 0, 1 and 2 so.
    * - ``group_sweep``
      - The rounds of ``group_hits`` with eight end cells, one at every position, in every group of one column of every cluster (``+column=0`` to ``2``). The prefix end sits at position *r*, the group number plus the cluster number modulo 8, suffix ends at *r* + 1, *r* + 3 and *r* + 6 and report ends elsewhere, all modulo 8. Thirty byte values hit pairs, threes, fours and all eight cells, each in a packet of its own behind a lead byte that hits the prefix end and the report end at *r* + 2, so every suffix end that is kept reports. A prefix held from the group before meets a suffix end in every group but the first.
    * - ``core_reset``, ``apb_reset``
